@@ -1,0 +1,145 @@
+PSEQ design review
+==================
+
+The plan of PSEQ was reviewed before any design work, from the requirements and the plan alone,
+by working concrete cases through it and recomputing its budgets. A second review of the plan
+added six cases. Every finding below held for the plan and is fixed in it. The table gives the
+failing case, its severity, the fix and the testbench run or flow run that covers it. The rules
+that the fixes set are stated in "PSEQ interface".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 33 8 30 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Channels 0 to 3 release pulses on frames 0 to 3 in one cycle. Their shared pulse-issue
+       unit reads the frames one a cycle, so the last reads frame 3 after an update released a
+       cycle later, and the pulses start up to 3 cycles apart. The phase path was also missing
+       from the latency count, which made feedback 13 cycles.
+     - high
+     - Each candidate is prepared while it waits at the head (frequency x t and the offset), and
+       release only adds the two. Frame writes are passed to waiting candidates. Both paths are
+       in the latency table.
+     - testbench run ``frames``
+   * - R2
+     - Channels 0 and 4 release updates of one frame in cycle T and pulses on it in T + 1. The
+       single phase-update unit writes the second update after the pulse has read the frame.
+     - high
+     - Updates execute one a cycle in channel order. A pulse whose frame has a pending update
+       waits for it and sets the late bit.
+     - testbench run ``frames``
+   * - R3
+     - Registers on both sides of the north pins made a result from another instance take 13
+       cycles.
+     - high
+     - The lane result register drives ``nbr_result_out`` and the router register takes
+       ``nbr_result_in``, so remote and local results take the same 12 cycles.
+     - testbench run ``feedback``, ``nbr_result_out`` looped to ``nbr_result_in``
+   * - R4
+     - A 40-bit sum read in 16-bit parts mixes two back-to-back windows, and the timer read in
+       parts mixes two values across a carry.
+     - medium
+     - Every ring access moves a whole register or store word in one core cycle.
+     - testbench run ``ring_atomic``, sums read across window ends and the timer across a carry
+       out of bit 15
+   * - R5
+     - The kit's memory model ORs a write into the old word and starts unknown, so the 65th
+       push to a queue plays a mix of two commands.
+     - medium
+     - The project's own behavioural model with the macro's pins overwrites the addressed word,
+       and sign-off uses it as the macros' model.
+     - testbench run ``stores``, a queue pushed past 64 entries while it runs and an envelope
+       reloaded with another shape
+   * - R6
+     - A core reset during a push left the ring request open. A later packet was lost, and after
+       the reset the old push landed in the empty queue and played.
+     - high
+     - The ring node sees the core's reset through a synchronizer, withdraws the open request and
+       answers with an error response while the core is in reset.
+     - testbench run ``reset_core``, with a push in flight and another in the first cycle the
+       node accepts after the reset
+   * - R7
+     - A ring reset while a store read waited for its slot left the old read to acknowledge the
+       next request, so a push was reported done and never executed.
+     - high
+     - The ring reset aborts the core half, and after its reset the node raises no request until
+       the core half is idle.
+     - testbench run ``reset_ring``, a push and a read after the reset each executed once with
+       their own data
+   * - R8
+     - The window's first sample comes one or two cycles after the acquire, by the strobe
+       phase, so a pair timed for one phase selects on the previous result.
+     - high
+     - The strobe phase is readable in ``STATUS``. Each local result has a fresh flag, and a pair
+       on a local lane whose flag is clear waits and sets the late bit.
+     - testbench run ``feedback``, both strobe phases and a pair timed one cycle early
+   * - R9
+     - A sync that loads 0 while a command waits for 200,000,900 brings that command inside the
+       2^27 horizon, so it is released at once. A sync also broke the envelope slot parity that
+       came from timer bit 0.
+     - medium
+     - The queues release nothing before the first sync (run bit). A sync while a pulse plays or
+       a window is open is ignored and flagged. The slot toggle runs free of the timer.
+     - testbench run ``timer``, a sync with commands waiting and a sync during a pulse
+   * - R10
+     - The macro power added on top of the Liberty figure would have counted 47 mW of macros,
+       and the east band's density leaves little margin under the 3% drop limit.
+     - medium
+     - The macro top-up is used only for a macro whose clock the workload stops or slows. The
+       grid is sized for the east band's peak.
+     - sign-off power and drop run, with each macro at least 3 or 2 mW in the per-instance power
+   * - R11
+     - The cell target left out about 7,100 repair, clock-tree and hold buffers, more than the
+       whole range of NUM_LANES.
+     - medium
+     - NUM_LANES is set from the synthesized count plus a stated allowance, which the measured
+       growth replaces after the first full pass.
+     - first synthesis and placement counts in runs/, and the placed count after routing
+   * - Second review, case 1
+     - Channels 0 and 1 share an envelope store and release in one cycle. Only one of them
+       owns the read slot at edge 10, so the other's samples leave a cycle after its phase and
+       valid, by a slot parity that differs between instances.
+     - high
+     - Each channel reads at edge 10 or 11, whichever is its slot. A 128-bit hold register keeps
+       an early word, and the outputs load at edge 12 for every release, 12 cycles in all.
+     - testbench run ``feedback``, both slot parities, latency on channels sharing a store
+   * - Second review, case 2
+     - Eight updates released in one cycle execute over eight cycles. A candidate whose frame is
+       read inside the pulse-issue pipeline before its update is written keeps the old offset,
+       and no update is pending when it is released.
+     - high
+     - Every update write is also applied to candidates inside the pulse-issue pipeline.
+     - testbench run ``frames``
+   * - Second review, case 3
+     - A pulse that waits four cycles for the previous one plays with the product computed for
+       its scheduled time, a quarter turn off at 1/16 turn a cycle.
+     - high
+     - The phase uses the timer of the actual first output cycle. The channel adds the
+       frequency to the product in every cycle that the candidate waits.
+     - testbench run ``phase_wait``
+   * - Second review, case 4
+     - With back-to-back windows the late result of window N sets the fresh flag that the
+       acquire of window N + 1 cleared, so a pair meant for N + 1 selects on N.
+     - high
+     - Each lane toggles a window tag at every accepted acquire. A window end sets fresh only
+       when its tag is the lane's current tag.
+     - testbench run ``feedback``, back-to-back windows with a pair on the later one
+   * - Second review, case 5
+     - A ring write that retunes a frame gives a waiting pulse the new offset with the old
+       frequency, a phase of neither entry.
+     - medium
+     - A ring write to a frame makes each waiting candidate on it be prepared again from the
+       whole new entry. A candidate that is not ready when due waits.
+     - testbench run ``frames``
+   * - Second review, case 6
+     - Two acquires for one feedline in one cycle, or one while a window is open, had no rule.
+       Dropping one could hang a channel waiting for a fresh result.
+     - medium
+     - An acquire for a busy feedline waits at its queue head and sets the late bit. Acquires due
+       together are accepted in channel order.
+     - testbench run ``acquire``

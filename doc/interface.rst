@@ -1,0 +1,918 @@
+PSEQ interface
+==============
+
+PSEQ is the measurement-conditioned pulse sequencer of one eight-qubit slice of the controller.
+It integrates and thresholds eight readout streams from the down-converter, routes the result
+bits to eight drive channels, and plays timed pulses whose envelope, phase and amplitude go to the
+upconverter. A conditional pulse has both candidates loaded ahead of time, and the routed result
+selects one without a branch. Commands wait in timed queues and are released against a timer that
+all instances share, in the manner of the timed queues described in "RISC-Q: A Generator for
+Real-Time Quantum Control System-on-Chips Compatible with RISC-V", section Qubit Controller.
+
+This document gives what you see at every port and register. It is written so that you can
+verify the block from it alone. Every number is given once, in the section where it belongs.
+
+Conventions
+-----------
+
+Cycles are cycles of ``core_clk`` unless another clock is named. Cycle *n* is the interval
+between rising edge *n* and rising edge *n* + 1. An input that is "present in cycle *n*" is
+sampled at edge *n* + 1, and an output that "shows a value in cycle *n*" was loaded at edge *n*.
+
+The timer value of a cycle, T(*n*), is the value that the timer register holds in cycle *n*.
+Without a sync, T(*n* + 1) = T(*n*) + 1.
+
+Bit ranges are written high to low. Signed values are two's complement. Phases and frequencies
+are in turns modulo 2^24, so 2^24 is one full turn.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 8 10 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - content
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 889 ps (1.125 GHz), the converter clock divided by eight
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asynchronous at the pin
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Register ring clock, 5.0 ns, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - Ring reset, active low, asynchronous at the pin
+   * - ``ddc_sample``
+     - in
+     - 192
+     - core_clk
+     - Lane *k* in [24k+23:24k]. I in [11:0] and Q in [23:12] of the slice, signed 12 bit
+   * - ``ddc_strobe``
+     - in
+     - 8
+     - core_clk
+     - One per lane. High in every second cycle while the down-converter runs. A sample is
+       present in a cycle in which its strobe is high
+   * - ``duc_sample``
+     - out
+     - 512
+     - core_clk
+     - Channel *c* in [64c+63:64c]. The earlier sample in [31:0] (I in [15:0], Q in [31:16]),
+       the later sample in [63:32] (I in [47:32], Q in [63:48]), signed 16 bit
+   * - ``duc_phase``
+     - out
+     - 192
+     - core_clk
+     - Channel *c* in [24c+23:24c], phase in turns modulo 2^24
+   * - ``duc_amp``
+     - out
+     - 96
+     - core_clk
+     - Channel *c* in [12c+11:12c], amplitude, unsigned 12 bit
+   * - ``duc_valid``
+     - out
+     - 8
+     - core_clk
+     - Bit *c* is high in every output cycle of a pulse on channel *c*
+   * - ``nbr_result_in``
+     - in
+     - 8
+     - core_clk
+     - Result levels from other instances and the correction decoder
+   * - ``nbr_result_out``
+     - out
+     - 8
+     - core_clk
+     - Bit *k* is the result register of lane *k* (0 for a lane that is not built)
+   * - ``nbr_timer_sync``
+     - in
+     - 1
+     - core_clk
+     - A one-cycle pulse that loads the timer from its preset and starts the queues
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ring_clk
+     - Ring flit from the previous node
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - High with each flit of a packet
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ring_clk
+     - Ring flit to the next node
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - High with each flit of a packet
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs
+
+The port timing budgets are given in "PSEQ specification", section Timing budgets.
+Every output is driven straight from a register. ``nbr_result_in`` is taken by the router
+register alone, and ``nbr_timer_sync`` by the timer and its status bits.
+
+The block is built with ``NUM_LANES`` lanes, 4 to 8 (8 in this build). A lane *k* that is not
+built has every port bit and register of its own that reads 0, its result is 0, and it never
+becomes fresh. The ports keep their full width.
+
+Clocks and resets
+-----------------
+
+Everything runs on ``core_clk`` except the ring node, which runs on ``ring_clk``. The two clocks
+are asynchronous, and ring accesses cross to the core through a request and acknowledge handshake.
+
+Each reset pin passes through a two-flop synchronizer in its own clock and acts synchronously
+behind it, both when it is asserted and when it is released. For the core, let edge E be the
+first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled high. The core is in reset
+through edge E + 1, and edge E + 2 is its first edge of normal operation. Inputs present in
+cycle E + 1 are the first that the core takes. After ``core_rst_n`` is sampled low, the core is
+in reset from the second edge that follows. The ring node behaves the same way in ``ring_clk``.
+
+Reset of the core alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+While the core is in reset:
+
+- ``duc_sample``, ``duc_phase``, ``duc_amp``, ``duc_valid`` and ``nbr_result_out`` are 0.
+- ``ddc_sample``, ``ddc_strobe``, ``nbr_result_in`` and ``nbr_timer_sync`` are ignored.
+- The ring node goes on forwarding packets for other nodes, and answers every request addressed
+  to this instance with an error response. It opens no request to the core.
+- A ring access that is open when the core reset starts is withdrawn and answered with an error
+  response, unless the core completed it before the reset, in which case it gets its normal
+  response.
+
+The reset sets every register of the address map to its reset value, empties every queue,
+clears the frame file, the timer and the run bit, and drops any command, update or window in
+progress. The stores keep their words, except a posted store write still waiting in its holding
+register, which is lost. The stores are not initialized by any reset, so you must write the
+envelopes and weights before you use them.
+
+Each ring request gets exactly one response. An error response means that nothing was done. A
+request whose header reaches ``ring_in_data`` within 6 ``ring_clk`` cycles after ``core_rst_n``
+rises may still be refused because the node sees the core's reset through a synchronizer. A
+request whose header arrives later is executed.
+
+Reset of the ring alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+While the ring node is in reset, ``ring_out_valid`` is 0 and ``ring_in_valid`` is ignored. Packets
+that pass through this node are lost, and no response is sent. The core is not affected. Its
+queues release, its pulses play and its windows integrate as before.
+
+A ring reset aborts the access that is open in the core. A read that waits for its data, a write
+that waits for a store slot, a push that waits for its command table and a frame write that
+waits for the phase-update unit are dropped, and nothing is written for them after the reset. A
+posted store write that was already answered stays in its holding register and is written.
+
+The node takes a header sampled at the third rising edge of ``ring_clk`` after ``ring_rst_n``
+rises, or later. It waits for ``ring_in_valid`` to be low for one cycle before it takes a header,
+so a packet cut by the reset is ignored. It opens no core request until the core half of the
+crossing is idle, so a request taken in the first cycle after the reset is executed exactly once
+with its own data.
+
+Register ring
+-------------
+
+The ring links the instances of the chip and its controller. A packet is a run of 16-bit flits
+with ``ring_in_valid`` high in consecutive ``ring_clk`` cycles. Valid is low for at least one
+cycle between packets, on ``ring_in`` and on ``ring_out``.
+
+Packet format
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - flit
+     - content
+   * - 0
+     - Header. [15:12] hop count, [11:10] type (0 read request, 1 write request, 2 read response,
+       3 write response), [9] error (responses only, 0 in requests), [8:0] tag
+   * - 1
+     - Address, a 16-bit word address
+   * - 2 and on
+     - Data, lowest 16 bits first. Four flits for a register or a command table word, eight
+       flits for an envelope or weight store word
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - packet
+     - flits
+     - data
+   * - read request
+     - 2
+     - none
+   * - write request
+     - 6 or 10
+     - the value to write
+   * - read response
+     - 6 or 10
+     - the value read
+   * - write response
+     - 2
+     - none
+   * - error response (either type)
+     - 2
+     - none, error bit 1
+
+A response copies the tag and the address of its request, has hop count 0, and has the type of
+the request plus 2. A request whose length does not match its type and address is answered with
+an error response and has no effect.
+
+Addressing and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request whose hop count is 0 is taken by this instance and is not forwarded. Any other
+request is forwarded with its hop count less 1, and responses are forwarded unchanged. A
+forwarded flit sampled at one ``ring_clk`` edge appears on ``ring_out`` two cycles later when
+nothing is buffered.
+
+The node inserts its own response only when ``ring_in_valid`` has been low for a cycle and its
+forwarding buffer is empty. Packets that arrive while it sends are held in a 16-flit buffer and
+forwarded after the response, in order. Buffered forwarding adds latency and never reorders or
+drops a flit.
+
+The node keeps one access open at a time. A request that it takes while an access of this
+instance is still open is answered with an error response.
+
+Access rules
+~~~~~~~~~~~~
+
+Every access moves a whole register or a whole store word, read or written in one core cycle.
+A 40-bit sum or the 48-bit timer is never assembled from two different cycles. Reads of unused
+bits return 0, and written unused bits are ignored. These accesses are answered with an error
+response and change nothing:
+
+- an address that the map does not contain
+- a write to a register whose access is R alone, or a read of a write-only register (W)
+- a write to a command table word
+- a push to a full queue
+- a second write to a store while the first one waits in its holding register
+
+A write to a register with W1C bits clears each W1C bit that is written as 1 and leaves every
+other bit as it is.
+
+Address map
+-----------
+
+Addresses are 16-bit word addresses. A register is up to 64 bits wide. A store word is 128 bits
+(envelope and weight stores) or 64 bits (command tables).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 54
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x0000
+     - ``ID``
+     - R
+     - Identifier and size
+   * - 0x0001
+     - ``TIMER``
+     - R
+     - The 48-bit timer
+   * - 0x0002
+     - ``TIMER_PRESET``
+     - RW
+     - The value that a sync loads
+   * - 0x0003
+     - ``STATUS``
+     - R, W1C
+     - Run bit, sync refusal, strobe phases, windows
+   * - 0x0004
+     - ``STORE_REFUSED``
+     - R
+     - Count of refused store writes
+   * - 0x0010 + k
+     - ``LANE_THRESHOLD`` k
+     - RW
+     - Threshold of lane *k*
+   * - 0x0018 + k
+     - ``LANE_SUM`` k
+     - R, W1C
+     - Sum, result and flags of lane *k*
+   * - 0x0020 + c
+     - ``CH_SELECT`` c
+     - RW
+     - Result source of channel *c*
+   * - 0x0028 + c
+     - ``CH_PUSH`` c
+     - W
+     - Appends a command word to queue *c*
+   * - 0x0030 + c
+     - ``CH_STATUS`` c
+     - R, W1C
+     - Queue count and flags of channel *c*
+   * - 0x0040 + f
+     - ``FRAME`` f
+     - RW
+     - Frame *f*, 16 entries
+   * - 0x1000 + 256j + w
+     - ``ENV_STORE`` j word w
+     - RW
+     - Envelope store *j* (0 to 3), 128-bit word *w*
+   * - 0x1400 + 256f + w
+     - ``WGT_STORE`` f word w
+     - RW
+     - Weight store of feedline *f* (0, 1), 128-bit word *w*
+   * - 0x1600 + 256t + w
+     - ``CMD_TABLE`` t word w
+     - R
+     - Command table *t* (0, 1), 64-bit word *w*
+
+Register fields
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 14 46
+
+   * - register
+     - bits
+     - access
+     - reset
+     - field
+   * - ``ID``
+     - [31:0]
+     - R
+     - 0x5053_4551
+     - The characters "PSEQ"
+   * - ``ID``
+     - [35:32]
+     - R
+     - NUM_LANES
+     - Number of lanes built
+   * - ``TIMER``
+     - [47:0]
+     - R
+     - 0
+     - Timer, counts every core cycle from reset
+   * - ``TIMER_PRESET``
+     - [47:0]
+     - RW
+     - 0
+     - Loaded into the timer by an accepted sync
+   * - ``STATUS``
+     - [0]
+     - R
+     - 0
+     - Run. Set by the first accepted sync, cleared only by a core reset
+   * - ``STATUS``
+     - [1]
+     - W1C
+     - 0
+     - Sync ignored. Set when a sync is ignored
+   * - ``STATUS``
+     - [2], [3]
+     - R
+     - 0
+     - Strobe phase of feedline 0, 1
+   * - ``STATUS``
+     - [4], [5]
+     - R
+     - 0
+     - Window open on feedline 0, 1
+   * - ``STORE_REFUSED``
+     - [15:0]
+     - R
+     - 0
+     - Refused second writes to a busy store, all stores together, saturating at 0xFFFF
+   * - ``LANE_THRESHOLD`` k
+     - [39:0]
+     - RW
+     - 0
+     - Signed threshold
+   * - ``LANE_SUM`` k
+     - [39:0]
+     - R
+     - 0
+     - Signed sum of the lane's last window
+   * - ``LANE_SUM`` k
+     - [40]
+     - R
+     - 0
+     - Result of the last window, the level on ``nbr_result_out[k]``
+   * - ``LANE_SUM`` k
+     - [41]
+     - R
+     - 0
+     - Fresh
+   * - ``LANE_SUM`` k
+     - [42]
+     - W1C
+     - 0
+     - Missed strobe (sticky)
+   * - ``CH_SELECT`` c
+     - [3:0]
+     - RW
+     - 0
+     - Result source. 0 to 7 select lane 0 to 7, 8 to 15 select ``nbr_result_in[0]`` to ``[7]``
+   * - ``CH_PUSH`` c
+     - [63:0]
+     - W
+     -
+     - Command word
+   * - ``CH_STATUS`` c
+     - [6:0]
+     - R
+     - 0
+     - Queue count, 0 to 64 words pushed and not yet released or discarded
+   * - ``CH_STATUS`` c
+     - [8]
+     - W1C
+     - 0
+     - Late (sticky)
+   * - ``CH_STATUS`` c
+     - [9]
+     - W1C
+     - 0
+     - Overflow (sticky), a push to a full queue
+   * - ``CH_STATUS`` c
+     - [10]
+     - W1C
+     - 0
+     - Bad command (sticky)
+   * - ``CH_STATUS`` c
+     - [11]
+     - R
+     - 0
+     - Playing
+   * - ``FRAME`` f
+     - [23:0]
+     - RW
+     - 0
+     - Phase offset
+   * - ``FRAME`` f
+     - [47:24]
+     - RW
+     - 0
+     - Frequency, turns a cycle
+
+The threshold, sum and result registers of a lane that is not built read 0, and writes to them
+are ignored. A read of ``ENV_STORE``, ``WGT_STORE`` or ``CMD_TABLE`` returns the word as it is in
+the store, and a read that follows a posted write to the same store returns the new word.
+
+Readout
+-------
+
+The eight lanes form two feedlines. Feedline 0 is lanes 0 to 3 with weight store 0, and
+feedline 1 is lanes 4 to 7 with weight store 1. Each feedline has one window control, so one
+window at a time runs on it. The lanes of a window share its sample cycles and weight addresses.
+
+Weight word layout
+~~~~~~~~~~~~~~~~~~
+
+Each word of a feedline's weight store holds one sample's weights for its four lanes. Lane
+4f + m uses bits [32m+31:32m] of the word, with wI in [32m+15:32m] and wQ in [32m+31:32m+16],
+signed 16 bit.
+
+Arithmetic
+~~~~~~~~~~
+
+For each sample of a window the lane adds sI x wI - sQ x wQ to a signed 40-bit accumulator. The
+products are exact, and the accumulator starts at 0 for each window. With at most 256 samples of
+at most 2^27 in magnitude the sum cannot overflow, and it is the exact real part of the sum of
+sample times weight. At the window end the lane latches the sum and sets its result to 1 when
+sum > threshold (signed 40-bit compare), and to 0 otherwise. The result is a level that holds
+until the lane's next window ends.
+
+Windows
+~~~~~~~
+
+An acquire command (see Command words) names a feedline *f*, a lane mask, a length and a weight
+base address. Bit *m* of the mask selects lane 4f + m. The window has N = length + 1 samples, 1
+to 256.
+
+Let A be the cycle in which the feedline accepts the acquire. The counted strobe is that of the
+lowest lane in the mask. The window's sample cycles are the first N cycles, from cycle A + 1 on,
+in which the counted strobe is high. In sample cycle *i* (0 to N - 1) every masked lane takes its
+own ``ddc_sample`` slice and weight word (base + i) mod 256. A masked lane whose own strobe is
+low in a sample cycle still takes its sample and sets its missed-strobe bit. Lanes outside the
+mask keep their sum, result and flags.
+
+A feedline accepts an acquire when no window is open on it, or in the cycle after the one in
+which the last sample of the open window is present, or later. A channel whose acquire is due
+while the feedline is busy waits, and the acquire is accepted in the first cycle in which it can
+be. Acquires that are due together for one feedline are accepted in channel order, lowest
+first, one window at a time. An acquire that waits for nothing is accepted in the cycle in which
+it is due.
+
+With the next acquire waiting, windows follow back to back. The first sample of the next window
+is the next strobe after the last sample of the current one, so a lane integrates one sample
+every two cycles without a gap.
+
+The window is open from cycle A through the cycle after its last sample (``STATUS`` bits 4 and
+5). If the counted strobe stops, the window stays open until it has N samples.
+
+An acquire whose mask selects no lane that is built is accepted by the rules above, opens no
+window and sets the channel's bad command bit.
+
+A lane takes at most one sample every two cycles. A counted strobe in the cycle right after a
+sample cycle is not counted, and the window takes its sample at the next counted strobe.
+
+Strobe phase
+~~~~~~~~~~~~
+
+``STATUS`` bit 2 (feedline 0) and bit 3 (feedline 1) hold bit 0 of T(*n*) for the latest cycle *n*
+in which a counted strobe of that feedline's window was present. Because the strobe is high in
+every second cycle, it tells you the parity of the timer in the cycles that carry samples. With
+it you can compute the cycle of each window's first and last samples, and so the cycle in which
+its result arrives.
+
+Fresh flag
+~~~~~~~~~~
+
+Each lane has a fresh flag and a one-bit window tag. When a feedline accepts an acquire, every
+masked lane toggles its tag and clears its fresh flag, and the window carries the new tag. At
+the window end the lane always updates its sum and result, and it sets its fresh flag only when
+the window's tag equals the lane's tag. When a window ends at the same edge at which a new acquire on the lane is
+accepted, the flag is cleared. Fresh therefore means that the result of the latest
+accepted acquire on that lane has arrived. With back-to-back windows, the late result of window
+N does not mark window N + 1 as done.
+
+Result timing
+~~~~~~~~~~~~~
+
+Let cycle *c* be the cycle in which the last sample of a window is present on ``ddc_sample``. The
+lane's sum, result and fresh flag show their new values in cycle *c* + 6, and
+``nbr_result_out[k]`` carries the new result from cycle *c* + 6.
+
+Result router
+-------------
+
+Each channel has a routed result and a routed fresh flag, both registers. In cycle *n* they hold
+the value that the channel's source had in cycle *n* - 1. For a local lane the source is the
+lane's result and fresh flag. For ``nbr_result_in[i]`` the source is the pin, sampled at the
+edge that ends cycle *n* - 1, and the routed fresh flag is always 1. A local result that
+arrives in cycle *c* + 6 is seen by the channel in cycle *c* + 7, and a remote bit present on
+``nbr_result_in`` in cycle *c* + 6 is seen in cycle *c* + 7 as well. A change of ``CH_SELECT``
+takes effect in the cycle after it is written.
+
+Timer and sync
+--------------
+
+The timer is a 48-bit count of ``core_clk`` cycles that starts at 0 after reset and counts
+whether or not the queues run. When ``nbr_timer_sync`` is present in cycle *s* and the sync is
+accepted, T(*s* + 1) = ``TIMER_PRESET`` and the run bit is 1 from cycle *s* + 1. Before the run
+bit is set, no queue releases anything.
+
+A sync is ignored, and ``STATUS`` bit 1 is set, when in cycle *s* any channel plays (see
+Envelope output) or any feedline has a window open. A sync that arrives while commands wait in
+the queues is accepted. From the next cycle every waiting command is compared with the new
+timer, so a command whose time now lies up to 2^27 cycles behind the timer is released at once
+and sets the late bit. You must keep the times of queued commands within the new time base.
+
+After an accepted sync, each pulse candidate at the head of a queue is prepared again for the
+new time base. A candidate that becomes due before that is done waits and sets the late bit.
+
+Command words
+-------------
+
+A command word is 64 bits. Every kind has the opcode in [63:61] and the time in [60:33], and the
+payload in [32:0].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - opcode
+     - kind
+     - payload
+   * - 0
+     - wait
+     - None. Released at its time and does nothing
+   * - 1
+     - pulse
+     - [3:0] frame, [15:4] amplitude, [23:16] envelope start word, [31:24] length in words
+       less 1 (1 to 256 words), [32] 0
+   * - 2
+     - pair, first word
+     - As a pulse. Played when the routed result is 0. Its time is the pair's time
+   * - 3
+     - pair, second word
+     - As a pulse. Played when the routed result is 1. Its time field is ignored, and it must
+       follow an opcode 2 word
+   * - 4
+     - frame update
+     - [3:0] frame, [27:4] phase step, [28] conditional (executed only when the routed result
+       is 1), [32:29] 0
+   * - 5
+     - acquire
+     - [0] feedline, [4:1] lane mask, [12:5] length in samples less 1, [20:13] weight base
+       address, [32:21] 0
+   * - 6, 7
+     - reserved
+     - Released at its time as a wait, and sets the bad command bit
+
+Bits marked 0 are ignored when the command is executed.
+
+Queues
+------
+
+Channel *c* has a queue of 64 words in words 64(c mod 4) to 64(c mod 4) + 63 of a command table,
+table 0 for channels 0 to 3 and table 1 for channels 4 to 7, used as a circular buffer. A write
+to ``CH_PUSH`` c appends one word. A push to a full queue is refused with an error response, leaves the queue as it was, and sets the overflow bit.
+A word leaves the queue when it is released or discarded, so a queue that runs can take more
+than 64 pushes over its life. The queue count counts every word pushed and not yet released or
+discarded, the words ahead of release included.
+
+Release rule
+~~~~~~~~~~~~
+
+A command with time field τ is due in every cycle *n* in which the run bit is set and
+
+    (T(*n*)[27:0] - τ) mod 2^28 < 2^27
+
+so a time is compared modulo 2^28 over a horizon of 2^27 cycles (119 ms). A command is released
+in the first cycle in which it is due and nothing makes it wait. Each channel releases its
+commands in queue order, at most one a cycle, and a pair counts as one command. A command that
+waits for nothing and was in place in time is released in the cycle in which T(*n*)[27:0] = τ.
+
+The channel's late bit is set when a command is released in a cycle in which T(*n*)[27:0] is not
+its time field, that is, whenever it waited or was pushed after its time. These make a due
+command wait:
+
+- a pulse or pair whose channel still plays its previous pulse (see Envelope output)
+- a pair or conditional frame update routed to a local lane whose routed fresh flag is 0
+- a pulse whose frame, or a pair either of whose frames, has an update that was released in an
+  earlier cycle and is not yet written (see Frame file)
+- a pulse or pair whose candidate is not yet prepared (see Phase)
+- an acquire for a busy feedline
+- a pair whose second word has not been pushed yet
+
+A command reaches release on time when it was pushed at least 64 cycles before its time, the
+command two words ahead of it in its queue was released at least 32 cycles before its time, and
+no ring write to its frame and no accepted sync came in the 32 cycles before its time.
+
+Pairs
+~~~~~
+
+A pair is an opcode 2 word followed by an opcode 3 word. It is released as one command at the
+time of its first word, and the routed result in the release cycle selects the word that plays:
+the first when the result is 0, the second when it is 1. The other word is discarded. Both
+candidates are prepared before the pair is due, so the choice adds no delay.
+
+When an opcode 2 word is followed by a word of another kind, it is released as a pair with no
+second word. It plays the first word when the result is 0, and plays nothing and sets the bad
+command bit when the result is 1. An opcode 3 word that does not follow an opcode 2 word is
+discarded as soon as it reaches the head of its queue, and sets the bad command bit.
+
+Frame file
+----------
+
+The frame file holds 16 entries, each a 24-bit phase offset and a 24-bit frequency in turns a
+cycle. The frame update commands and the ring change them.
+
+Frame updates
+~~~~~~~~~~~~~
+
+A frame update released in cycle R reads the routed result of cycle R. An unconditional
+update, or a conditional one with the result 1, is queued in the phase-update unit. A
+conditional update with the result 0 is dropped and is never queued. The unit executes one
+update a cycle. Updates released in one cycle are executed in channel order, lowest first,
+after every update released earlier. An update released in cycle R executes no earlier than
+cycle R + 1. The update executed in cycle *x* sets
+
+    offset = (offset + phase step) mod 2^24
+
+and the new offset holds from cycle *x* + 1, so back-to-back updates of one frame each see the
+one before. An update is pending from the cycle after its release through the cycle in which it
+executes.
+
+A ring write to a ``FRAME`` entry replaces the offset and the frequency together, in a cycle in
+which the phase-update unit writes nothing. Updates that execute after it add to the written
+offset. A ring write and the updates of one frame never meet in one cycle.
+
+Several requests on one frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - Updates released in one cycle by several channels
+     - Executed one a cycle in channel order, lowest first
+   * - A pulse released in cycle R, an update of its frame released in the same cycle
+     - The pulse does not see the update
+   * - A pulse due while an update of its frame is pending
+     - The pulse waits until the update is written, sets the late bit and sees it
+   * - An update and a ring write to one frame
+     - Written in different cycles, in the order in which they reach the file
+   * - A ring write to a frame that waiting pulses use
+     - Each waiting pulse on the frame is prepared again from the whole new entry. A pulse
+       uses either the old entry or the new one, never a mix. A pulse released after the write's
+       response uses the new entry
+   * - Pulses released together on the four channels of one pulse-issue unit
+     - Each starts in its own first output cycle with its own phase. No pulse is delayed by
+       another, because each was prepared while it waited
+
+Channels 0 to 3 share one pulse-issue unit and channels 4 to 7 the other. The units prepare
+candidates ahead of release and are not seen at the ports, except through the late bit when a
+candidate is not prepared in time.
+
+Phase
+~~~~~
+
+Let R be the cycle in which a pulse is released. Its first output cycle is R + 5, and its phase is
+
+    phase = (offset + frequency x T(R + 5)) mod 2^24
+
+with offset and frequency the frame entry in cycle R, after every update of the frame that was
+released before cycle R. T(R + 5) is the timer value of the actual first output cycle, so a pulse
+that waited gets the phase of the cycle in which it starts. Only the low 24 bits of the timer
+matter. A pulse released in the same cycle as an accepted sync cannot occur, because such a
+sync is ignored.
+
+Envelope output
+---------------
+
+Envelope word layout
+~~~~~~~~~~~~~~~~~~~~
+
+An envelope word holds four complex samples. Sample *s* (0 to 3) is in [32s+31:32s], with I in
+[32s+15:32s] and Q in [32s+31:32s+16]. Channels 2j and 2j + 1 use envelope store *j*.
+
+Output timing
+~~~~~~~~~~~~~
+
+A pulse released in cycle R with start word S and length L words plays in cycles R + 5 to
+R + 4 + 2L. In output cycle R + 5 + *i* (*i* from 0 to 2L - 1), the channel shows word
+W = (S + *i* / 2) mod 256 of its store:
+
+- ``duc_sample`` of the channel is W[63:0] when *i* is even and W[127:64] when *i* is odd
+- ``duc_phase`` is the pulse's phase and ``duc_amp`` its amplitude, constant over the pulse
+- ``duc_valid`` is 1
+
+In every other cycle the channel's ``duc_sample``, ``duc_phase`` and ``duc_amp`` are 0 and
+``duc_valid`` is 0. The store is read ahead, so a word shows the contents that it had when it was
+read, up to four cycles before it appears.
+
+A channel plays from its release cycle R through cycle R + 4 + 2L. A pulse that is due while its
+channel plays one released in cycle R with length L waits until cycle R + 2L, so it starts in
+the cycle after the previous pulse's last output cycle, without a gap. ``CH_STATUS`` bit 11
+shows that the channel plays.
+
+Feedback latency
+~~~~~~~~~~~~~~~~
+
+The feedback latency is 12 cycles, which is the specification's limit. It is counted from the
+cycle in which the last sample of a window is present on ``ddc_sample`` (with its strobe) to the
+cycle in which ``duc_valid`` of the selected pulse first goes high. The table counts the rising
+edges, with edge 1 the one that takes the last sample. No step depends on the strobe phase, the
+slot of the envelope store or another channel, so every release takes the same time to the
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - register loaded
+   * - 1
+     - West input register takes the last sample
+   * - 2, 3
+     - The two multiplier stages of the I product
+   * - 4
+     - The Q product, one cycle behind
+   * - 5
+     - Accumulator
+   * - 6
+     - Threshold compare into the lane's result register, which drives ``nbr_result_out``
+   * - 7
+     - Router register (also takes ``nbr_result_in``)
+   * - 8
+     - Release, the candidate select register of the channel
+   * - 9
+     - Start register of the envelope channel (address, phase, amplitude)
+   * - 10 or 11
+     - The envelope store takes the address, at whichever edge is the channel's slot
+   * - 11
+     - A 128-bit hold register takes the word when it was read at edge 10
+   * - 12
+     - East output registers take samples 0 and 1, phase, amplitude and valid
+
+For the selected pulse to leave in cycle *c* + 12, the pair must be due in cycle *c* + 7, that
+is, its time is T(*c*) + 7. A pair that is due earlier while the lane's fresh flag is clear waits
+for cycle *c* + 7 and sets the late bit, so it still leaves in cycle *c* + 12. A result from
+another instance takes the same 12 cycles, because the sender's result register drives
+``nbr_result_out`` and the receiver's router register takes ``nbr_result_in``.
+
+Note that the fresh flag refers to the latest accepted acquire. When the next window of a lane
+is accepted before the pair's release, the pair waits for that window's result. To select on
+every window of back-to-back readout at the full latency, route the pair through
+``nbr_result_in``, whose fresh flag is always 1, or accept the lane's next acquire no earlier than
+the pair's release.
+
+Stores and their ports
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - store
+     - users
+     - sharing
+   * - Envelope store *j* (0 to 3)
+     - channels 2j and 2j + 1, ring
+     - The channels read in alternate cycles of a free-running slot toggle. A ring access takes a
+       slot of a channel that does not play and waits while both play
+   * - Weight store *f* (0, 1)
+     - window control of feedline *f*, ring
+     - The window reads in at most one cycle in two, and the ring uses the others
+   * - Command table *t* (0, 1)
+     - channels 4t to 4t + 3, ring pushes and reads
+     - One access a cycle, round robin
+
+A ring access never delays a pulse or a window. Store writes are posted. The ring access
+completes when the word is in the store's one-word holding register, and the word is written in
+the next slot that the rules above give the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - A channel and the ring want one envelope store slot
+     - The channel takes it. The ring waits for a slot of a channel that does not play
+   * - A second write to a store while the first waits in its holding register
+     - Refused with an error response, counted in ``STORE_REFUSED``, the first write is kept
+   * - A read of a store while a write to it waits
+     - The read waits until the write is done and returns the new word
+   * - A ring write to an envelope word that a playing pulse will read
+     - The order is free. Rewrite an envelope only while neither channel of its store plays
+   * - A ring write to a weight word while a window of the feedline is open
+     - The order is free. Rewrite weights only between windows
+   * - A push to a full queue
+     - Refused with an error response, the queue is unchanged, the overflow bit is set
+   * - A threshold write while a window of the lane is open
+     - The order is free. The compare uses either the old or the new threshold
+   * - A ``CH_SELECT`` write while a pair waits
+     - The order is free. The pair uses the source in effect in its release cycle
+   * - Any access while the core is in reset
+     - Error response, nothing done
+
+Other simultaneous requests
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - A second acquire on a busy feedline
+     - Waits at its queue head, sets the late bit, and is accepted in the cycle after the last
+       sample of the open window is present, or later
+   * - Acquires for one feedline due in one cycle
+     - Accepted in channel order, lowest first, each after the previous window
+   * - A sync while a pulse plays or a window is open
+     - Ignored, ``STATUS`` bit 1 set
+   * - A sync while commands wait and nothing plays
+     - Accepted, and the commands are compared with the new timer
+   * - Two windows back to back
+     - The earlier result does not set fresh for the later window
+   * - A sync and a ring read of ``TIMER``
+     - The order is free. The read returns the timer of one cycle

@@ -1,0 +1,375 @@
+PSEQ specification
+==================
+
+PSEQ is the measurement-conditioned pulse sequencer of one eight-qubit slice of the
+superconducting-qubit controller. The chip carries eight instances for 64 qubits. Each instance
+integrates and thresholds eight readout streams, routes the result bits to eight drive channels,
+and plays timed pulses whose envelope, phase and amplitude go to the upconverter. It keeps the
+readout and feedback scheme of "RISC-Q: A Generator for Real-Time Quantum Control
+System-on-Chips Compatible with RISC-V", section Qubit Controller. Each readout is integrated
+against a weight and thresholded, commands wait in timed queues against a shared timer, and both
+candidates of a conditional pulse are loaded ahead so that the result selects one without a
+branch.
+
+The block is hardened flat on ASAP7 at 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C),
+with about 50,000 placed cells and eight SRAM macros. Its ports, registers, command words and
+timing rules are given in "PSEQ interface". This document gives the structure, the floorplan,
+the clocking and the verification plan.
+
+Data flow
+---------
+
+Samples from the down-converter enter at the west edge, one 12-bit complex sample per lane every
+two cycles. The readout lanes multiply each sample by its weight and accumulate the real part.
+At the end of a window each lane compares its sum with its threshold and sets its result bit.
+The result router passes any lane's bit, or any of eight bits from other instances, to any
+drive channel. The eight channels release commands from their queues against the 48-bit timer.
+A released pulse reads its envelope from the envelope stores and leaves at the east edge with its
+phase and amplitude. The frame register file and its three execution units sit between the
+queues and the envelope channels. The register ring at the south edge loads the queues, stores,
+frames and thresholds, and reads the results.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - unit
+     - count
+     - function and pipeline
+   * - ``ro_lane``
+     - 8
+     - Registers its sample at the west edge. One 12 x 16 signed multiplier, in two stages, forms
+       sI x wI and one cycle later sQ x wQ. The 40-bit accumulator adds the first product and
+       subtracts the second. At the window end it compares the sum with the threshold, latches
+       the sum and the result, and updates its fresh flag and window tag. The result register
+       drives ``nbr_result_out``
+   * - ``ro_window``
+     - 2
+     - Accepts acquires for its feedline, counts the window's samples on the lowest masked
+       lane's strobe, reads one weight word per sample from its store one sample ahead, and marks
+       the last sample. Records the strobe phase and missed strobes
+   * - ``res_router``
+     - 1
+     - A 16-to-1 select per channel into one register stage, which also takes ``nbr_result_in``
+       at the north pins
+   * - ``seq_timer``
+     - 1
+     - The 48-bit timer, its preset, the run bit and the sync rule
+   * - ``seq_channel``
+     - 8
+     - Queue pointers, two head registers with their prepared candidates (offset, frequency
+       and product), the release rule, the waits and the status bits. The product is kept equal
+       to frequency x (now + 5) by adding the frequency in every cycle that a candidate waits, so
+       release only adds offset and product
+   * - ``seq_fetch``
+     - 2
+     - Round robin among four channels and the ring over one command table, one 64-bit access a
+       cycle, filling the head registers ahead of release
+   * - ``frame_rf``
+     - 1
+     - 16 entries of 24-bit offset and 24-bit frequency in flops. Four read ports (two
+       pulse-issue units, phase update, ring) and two write ports (phase update, ring)
+   * - ``pulse_issue``
+     - 2
+     - One for channels 0 to 3 and one for 4 to 7. Round robin over the candidates that need
+       preparing, one a cycle. Reads the frame, multiplies frequency by the output time in a
+       pipelined 24 x 24 multiplier that keeps the low 24 bits, and loads product, frequency and
+       offset beside the candidate. Frame writes are applied to entries in its pipeline as well
+   * - ``phase_update``
+     - 1
+     - A queue of released frame updates, executed one a cycle in channel order. Reads the entry,
+       adds the step and writes it back in one cycle, and sends each write to the waiting
+       candidates
+   * - ``env_channel``
+     - 8
+     - Start register one edge after release, store read at edge 10 or 11 by its slot, a 128-bit
+       hold register for an early word and a 64-bit one for the second half of the word, and the
+       101 east output registers
+   * - ``ring_node``
+     - 1
+     - In ``ring_clk``. Forwards packets, takes requests by hop count, inserts responses, and
+       opens one request at a time to the core through a four-phase handshake
+   * - ``ring_bridge``
+     - 1
+     - The core half of the handshake. Holds the access stable and aborts it on a ring reset
+   * - ``reg_bus``
+     - 1
+     - Decodes ring accesses to the registers and stores, with the one-word holding registers
+       for posted store writes
+
+The wrappers ``sram_256x128``, ``sram_256x64``, ``clock_gate`` and ``sync_2ff`` hold the macros,
+the kit's clock gate and the synchronizers. Every other module is plain logic.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - instance
+     - macro
+     - use
+   * - ``u_env_store0`` to ``3``
+     - fakeram_256x128
+     - Envelopes of channels 2j and 2j + 1, which read in alternate cycles of a free-running
+       slot toggle. The ring uses the slot of a channel that does not play
+   * - ``u_wgt_store0``, ``1``
+     - fakeram_256x128
+     - Weights of lanes 0 to 3 and 4 to 7, four lanes per word. The window reads at most one
+       cycle in two, and the ring uses the others
+   * - ``u_cmd_table0``, ``1``
+     - fakeram_256x64
+     - Queues of channels 0 to 3 and 4 to 7, 64 words a channel
+
+The kit's simulation model of these macros ORs a write into the old word and starts unknown.
+The project's own behavioural model, with the macro's pins, overwrites the addressed word and
+reads the old word during a write, and the testbench and sign-off use it. The kit's views of
+these macros are typical-only, so every timing and power figure that rests on them is an
+estimate.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` runs at 889 ps and drives everything but the ring node. ``ring_clk`` runs at 5.0 ns,
+asynchronous to it. The ring crossing uses a four-phase handshake with two-flop synchronizers on
+the request and the acknowledge, and the address and data are held stable while the request is
+open. ``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pin. Each passes
+through a two-flop synchronizer in its own clock and acts as a synchronous reset. No flop in the
+design has an asynchronous reset or set. What a reset of each domain alone does is given in
+"PSEQ interface", section Clocks and resets.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks come from the tester at 100 MHz and
+``scan_en`` is 1. In ``func`` ``scan_en`` is held at 0 by case analysis.
+
+Registers with an enable that are wider than about eight bits are clocked through
+``clock_gate``, whose test enable is ``scan_en``. A gated register that must see a reset has the
+reset in its gate's enable.
+
+Timing budgets
+--------------
+
+The budgets count from the mean clock arrival at the registers. Setup uncertainty is 27 ps and
+hold uncertainty 8 ps. Derates are 5% early and late on cells and nets, and 10% on the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - path
+     - budget
+     - placement
+   * - ``ddc_*`` to the first register
+     - 889 - 27 - 445 = 417 ps
+     - input registers within about 10 um of the west pins
+   * - register to ``duc_*``
+     - 889 - 27 - 400 = 462 ps
+     - 808 output registers along the east edge
+   * - ``nbr_*``, each way
+     - 889 - 27 - 480 = 382 ps
+     - registers at the north pins
+   * - ``ring_*``, each way
+     - 5000 - 27 - 2000 = 2973 ps
+     - ring node at the south edge
+   * - frame read, add and write back
+     - one cycle
+     - about 740 ps at SS by the Liberty delays, in the fenced region
+   * - SRAM clock to output (218 ps plus 10%) to the east registers
+     - one cycle
+     - crosses the east store column on M6
+   * - SRAM inputs
+     - 50 ps of hold at every corner
+     - about five hold buffers an input, beside the pins
+
+Hold is met at SS and at FF. Port registers sit within 30 ps of the mean clock arrival, so the
+tree is balanced over all four edges. The ring crossing and the reset inputs are bounded by
+``set_max_delay`` with the clock latency ignored, and their hold checks are cut, each with its
+reason in the constraints.
+
+Size and outline
+----------------
+
+The eight macros cover 6 x 16.72 x 84 + 2 x 16.72 x 42 = 9,831 um2. The cells are estimated at
+50,000, at an average of about 0.12 um2 a cell with one in seven a scan flop (SDFH, 0.36 um2),
+which is about 6,000 um2. At the starting utilization of 56% the core is about 28,000 um2. The
+requirements ask for a 4:3 rectangle with its long edges east and west, so the outline is 3:4
+(width east to west : height north to south), about 145 um wide and 193 um tall.
+
+The cell count grows after synthesis by repair, clock-tree and hold buffers. The first estimate
+of that growth is about 7,000 cells, which are five hold buffers for each of the 976 SRAM inputs
+and about 2,200 buffers for the flops. ``NUM_LANES`` is chosen within 4 to 8 so that the synthesized count plus
+that allowance comes nearest 50,000 placed cells. A lane is worth about 1,100 to 1,500 cells.
+After the first full pass the measured growth replaces the allowance, and the outline is
+recomputed and fixed at RTL freeze. It does not grow after that.
+
+Fenced region
+~~~~~~~~~~~~~
+
+The frame register file, both pulse-issue units and the phase-update unit sit in one placed
+region of at most 15% of the core, about 4,200 um2. By estimate, its 768 frame flops take about
+280 um2, the four 48-bit read muxes about 400 um2, the two pulse-issue units with their
+pipelined multipliers about 500 um2, and the phase-update unit about 50 um2. About 1,300 um2 of
+cells in the region leaves it near 30% full, so the read muxes have room for their wires. A
+script checks the region's share of the core and that every cell of these units lies inside it
+on the routed design.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - edge
+     - pins
+     - layers
+     - arrangement
+   * - west
+     - 200
+     - M4, M6
+     - ``ddc_sample`` and ``ddc_strobe``, each lane's 25 pins together, lanes 0 to 3 in the
+       north half and 4 to 7 in the south half
+   * - east
+     - 808
+     - M4, M6
+     - ``duc_*``, each channel's 101 pins together, channels 0 to 3 in the north half. At
+       193 um the average pitch is 0.24 um, five M4 tracks of 0.048 um
+   * - north
+     - 17
+     - M5, M7
+     - ``nbr_result_in``, ``nbr_result_out``, ``nbr_timer_sync`` above the router and timer
+   * - south
+     - 55
+     - M5, M7
+     - ``ring_*``, clocks, resets and ``scan_*``
+
+Floorplan
+---------
+
+The data flows west to east, so the block is built in three bands.
+
+The west band holds the eight lanes, lanes 0 to 3 in the north half and 4 to 7 in the south
+half, each beside its west pins. The weight stores stand east of the lanes, ``u_wgt_store0`` in
+the north half and ``u_wgt_store1`` in the south half, unflipped so that their pins face west
+into the lanes.
+
+The centre band holds the router and timer at the north edge under the ``nbr_`` pins, the eight
+timed queues with ``u_cmd_table0`` in the north and ``u_cmd_table1`` in the south, and the ring
+node and synchronizers at the south edge beside the ``ring_`` pins. The fenced region lies
+between the queues and the envelope channels, with a lower cell density inside.
+
+The east band holds the four envelope stores as two columns of two, both mirrored so that their
+pins face east. ``u_env_store0`` and ``u_env_store1`` (channels 0 to 3) are the north store of
+each column, and ``u_env_store2`` and ``u_env_store3`` (channels 4 to 7) the south ones. The read
+control of the west column lies in the channel between the columns. The strip east of the east
+column holds the read control of that column, the eight 64-bit hold registers and the 808 output
+registers, in the order of the channels' pins.
+
+The macros block M1 to M4. M5 and M7 are vertical, so M6 is the only horizontal signal layer over
+the macros. The 256 output wires of the west column cross the east column on M6, beside the M6
+straps, which takes about 256 of the 1,090 free M6 tracks over an 84 um store. The east bus is
+short and stays in the east strip, so it does not compete with the SRAM outputs for tracks.
+
+Macros and pins are placed by script, by query, and the result is checked at placement and at
+global route.
+
+Clock tree
+----------
+
+One ``core_clk`` tree serves about 8,000 flops and the eight SRAM clock pins, which hang on the
+register tree and have no tree of their own. Clock wires use M5 and above with double spacing.
+The ``ring_clk`` tree serves only the ring node at the south edge. The port registers of all four
+edges are held within 30 ps of the mean arrival, and a script reports their skew and the
+insertion delay.
+
+Power grid and IR drop
+----------------------
+
+The grid has rails on M1 and M2, straps on M5 and M6, and M8 and M9 carry power only. Signals use
+M1 to M7. The block is flat, so the whole drop limit of 3% per rail (18.9 mV at 0.63 V) is its
+own.
+
+The drop is computed from feed points at the chip's bumps, assumed on a 50 um array for each
+rail with VDD and VSS offset by 25 um, each fed over the pad's footprint on the M9 straps. The
+block is estimated near 1.6 W/mm2 and the envelope stores near 2.25 W/mm2, so the mesh is sized
+for the east band's peak. The analysis counts at least 3 mW for each 256 x 128 store and 2 mW for
+each 256 x 64 table. The kit's Liberty already gives a macro about 3.16 mW when its clock runs
+every cycle, so the sign-off configuration adds macro power only for a macro whose clock the
+workload stops or slows. The run record shows each macro's figure from the per-instance power.
+
+Test
+----
+
+Full scan in eight chains balanced within 10%. ASAP7's SDFH has only an inverted output, so the
+chains invert. The ring-domain flops sit in one chain behind a lockup latch. No chain ends on a
+synchronizer's first stage. The clock gates take ``scan_en`` as their test enable. Scan is
+stitched after placement, by location, and ``scan_out`` is tied to 0 in the RTL.
+
+Threshold voltages
+------------------
+
+LVT and RVT cells are used freely. SLVT cells are at most 32% of the cells, and a script measures
+the share.
+
+Verification
+------------
+
+The specification and the reference model (model/pseq_model.py) come before the RTL. The model
+is bit-exact at the ports for the lanes, the router, the queues and the release rule, the frame
+file with its units, and the envelope output. It takes the cycle of each release from its own
+rules, which are cycle-exact wherever "PSEQ interface" fixes the order, and you can check it by
+running ``python3 model/pseq_model.py --selftest``.
+
+The self-checking top-level testbench is written from the specification by someone other than
+the RTL's author. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - Sustained back-to-back windows on every lane at one sample every two cycles, pulses on all
+       eight channels, conditional pairs and frame updates. It prints the two figures below, and
+       its activity gives the power
+   * - ``reset_core``
+     - A core reset in mid-traffic with a push in flight, then an access in the first cycle that
+       the node accepts after the reset
+   * - ``reset_ring``
+     - A ring reset while a store read waits for its slot, then a push and a read, each executed
+       once with its own data
+   * - ``frames``
+     - Four channels of one pulse-issue unit released in one cycle on four frames with an update
+       one cycle later, a layer of eight updates followed by eight pulses, updates inside the
+       pulse-issue pipeline, and a ring retune of a frame with pulses waiting
+   * - ``feedback``
+     - Feedback latency on local and looped-back remote results, both strobe phases, both slot
+       parities, a pair timed one cycle early, and back-to-back windows with a pair on the later
+       one
+   * - ``ring_atomic``
+     - Sums read while windows end back to back, and the timer read across a carry out of bit 15
+   * - ``stores``
+     - A queue pushed past 64 entries while it runs, an envelope reloaded with another shape, a
+       store slot wanted by a channel and the ring, and a refused second write
+   * - ``timer``
+     - A sync with commands waiting, a sync during a pulse and during a window, and the run bit
+   * - ``phase_wait``
+     - Pulses that wait for the previous pulse or for a result, with their phase at the actual
+       start
+   * - ``acquire``
+     - Acquires for a busy feedline and acquires due together on one feedline
+
+The ``workload`` run prints ``FIGURE readout_cycles_per_sample``, the cycles per integrated
+sample per lane over sustained back-to-back windows on all lanes (at most 2.0), and
+``FIGURE feedback_latency_cycles``, the cycles from the last sample of a window to the first
+valid output of the selected pulse (at most 12, 12 by design).
+
+Sign-off is the installed ``signoff`` command, configured in signoff/. The project's own short
+scripts measure what it does not: a scan shift simulation through every chain, a four-state
+Icarus simulation in which no control output is unknown after reset, the SLVT share, the fenced
+region's share and containment, utilization, and the port-register skew and insertion delay.
+The block is flat, so no timing across a hierarchy is needed.

@@ -2,12 +2,13 @@ PSEQ interface
 ==============
 
 PSEQ is the measurement-conditioned pulse sequencer of one eight-qubit slice of the controller.
-It integrates and thresholds eight readout streams from the down-converter, routes the result
-bits to eight drive channels, and plays timed pulses whose envelope, phase and amplitude go to the
-upconverter. A conditional pulse has both candidates loaded ahead of time, and the routed result
-selects one without a branch. Commands wait in timed queues and are released against a timer that
-all instances share, in the manner of the timed queues described in "RISC-Q: A Generator for
-Real-Time Quantum Control System-on-Chips Compatible with RISC-V", section Qubit Controller.
+It integrates and thresholds up to eight readout streams from the down-converter, routes the
+result bits to eight drive channels, and plays timed pulses whose envelope, phase and amplitude
+go to the upconverter. A conditional pulse has both candidates loaded ahead of time, and the
+routed result selects one without a branch. Commands wait in timed queues and are released
+against a timer that all instances share, in the manner of the timed queues described in
+"RISC-Q: A Generator for Real-Time Quantum Control System-on-Chips Compatible with RISC-V",
+section Qubit Controller.
 
 This document gives what you see at every port and register. It is written so that you can
 verify the block from it alone. Every number is given once, in the section where it belongs.
@@ -98,7 +99,7 @@ Ports
      - out
      - 8
      - core_clk
-     - Bit *k* is the result register of lane *k* (0 for a lane that is not built)
+     - Bit *k* is the result register of lane *k*
    * - ``nbr_timer_sync``
      - in
      - 1
@@ -144,9 +145,9 @@ The port timing budgets are given in "PSEQ specification", section Timing budget
 Every output is driven straight from a register. ``nbr_result_in`` is taken by the router
 register alone, and ``nbr_timer_sync`` by the timer and its status bits.
 
-The block is built with ``NUM_LANES`` lanes, 4 to 8 (8 in this build). A lane *k* that is not
-built has every port bit and register of its own that reads 0, its result is 0, and it never
-becomes fresh. The ports keep their full width.
+The block is built with ``NUM_LANES`` readout lanes, which is 4, 6 or 8. ``NUM_LANES`` is 4 in
+this build. The ports and the address map keep their full width for every value. Which lanes
+are built, and what you see of a lane that is not, is given in Built lanes (see Readout).
 
 Clocks and resets
 -----------------
@@ -208,7 +209,8 @@ Register ring
 
 The ring links the instances of the chip and its controller. A packet is a run of 16-bit flits
 with ``ring_in_valid`` high in consecutive ``ring_clk`` cycles. Valid is low for at least one
-cycle between packets, on ``ring_in`` and on ``ring_out``.
+cycle between packets, on ``ring_in`` and on ``ring_out``. ``ring_out_data`` is 0 in every cycle
+in which ``ring_out_valid`` is low.
 
 Packet format
 ~~~~~~~~~~~~~
@@ -251,25 +253,27 @@ Packet format
      - 2
      - none, error bit 1
 
-A response copies the tag and the address of its request, has hop count 0, and has the type of
-the request plus 2. A request whose length does not match its type and address is answered with
-an error response and has no effect.
+A response copies the tag and the address of its request (0 for a request without an address
+flit), has hop count 0, and has the type of the request plus 2. A request whose length does not
+match its type and address is answered with an error response and has no effect.
 
 Addressing and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A request whose hop count is 0 is taken by this instance and is not forwarded. Any other
 request is forwarded with its hop count less 1, and responses are forwarded unchanged. A
-forwarded flit sampled at one ``ring_clk`` edge appears on ``ring_out`` two cycles later when
-nothing is buffered.
+forwarded flit present on ``ring_in_data`` in ``ring_clk`` cycle *n* is on ``ring_out_data`` in
+cycle *n* + 2 when nothing is buffered.
 
-The node inserts its own response only when ``ring_in_valid`` has been low for a cycle and its
-forwarding buffer is empty. Packets that arrive while it sends are held in a 16-flit buffer and
-forwarded after the response, in order. Buffered forwarding adds latency and never reorders or
-drops a flit.
+The node inserts the response of an access that it executes, or of a request with a length
+error, only when ``ring_in_valid`` has been low for a cycle and its forwarding buffer is empty.
+Packets that arrive while it sends are held in a 16-flit buffer and forwarded after the
+response, in order. Buffered forwarding adds latency and never reorders or drops a flit.
 
-The node keeps one access open at a time. A request that it takes while an access of this
-instance is still open is answered with an error response.
+The node keeps one access open at a time. A request that arrives while an access of this
+instance is still open, or while the core is in reset, is refused at its header. Its error
+response takes the request's own place in the forwarded stream and does not wait for an idle
+ring, so responses can reach the controller in another order than their requests.
 
 Access rules
 ~~~~~~~~~~~~
@@ -286,7 +290,8 @@ response and change nothing:
 - a second write to a store while the first one waits in its holding register
 
 A write to a register with W1C bits clears each W1C bit that is written as 1 and leaves every
-other bit as it is.
+other bit as it is. An event that sets a W1C bit in the cycle of the write wins, and the bit
+stays 1.
 
 Address map
 -----------
@@ -487,23 +492,53 @@ Register fields
      - 0
      - Frequency, turns a cycle
 
-The threshold, sum and result registers of a lane that is not built read 0, and writes to them
-are ignored. A read of ``ENV_STORE``, ``WGT_STORE`` or ``CMD_TABLE`` returns the word as it is in
-the store, and a read that follows a posted write to the same store returns the new word.
+A read of ``ENV_STORE``, ``WGT_STORE`` or ``CMD_TABLE`` returns the word as it is in the store,
+and a read that follows a posted write to the same store returns the new word.
 
 Readout
 -------
 
-The eight lanes form two feedlines. Feedline 0 is lanes 0 to 3 with weight store 0, and
-feedline 1 is lanes 4 to 7 with weight store 1. Each feedline has one window control, so one
-window at a time runs on it. The lanes of a window share its sample cycles and weight addresses.
+The lanes form two feedlines. Feedline 0 has lanes 0 to 3 with weight store 0, and feedline 1
+has lanes 4 to 7 with weight store 1. Each feedline has one window control, so one window at a
+time runs on it. The lanes of a window share its sample cycles and weight addresses.
+
+Built lanes
+~~~~~~~~~~~
+
+Each feedline builds its lowest ``NUM_LANES``/2 lanes, so feedline *f* has lanes 4f to
+4f + ``NUM_LANES``/2 - 1. Both feedlines keep lanes and both weight stores are in use for every
+allowed value. In this build the block reads out four qubits, on lanes 0 and 1 of feedline 0 and
+lanes 4 and 5 of feedline 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``NUM_LANES``
+     - lanes built
+   * - 4
+     - 0, 1, 4, 5
+   * - 6
+     - 0, 1, 2, 4, 5, 6
+   * - 8
+     - 0 to 7
+
+A lane that is not built is seen at the ports and registers as follows:
+
+- Its ``ddc_sample`` slice and its ``ddc_strobe`` bit are not read.
+- Its bit of ``nbr_result_out`` is 0.
+- Its ``LANE_THRESHOLD`` and ``LANE_SUM`` registers read 0, and writes to them are ignored.
+- A channel whose ``CH_SELECT`` names it gets a routed result of 0 and a routed fresh flag of 0.
+  A pair or conditional frame update routed to it therefore waits until you select another
+  source.
+- Its bit in an acquire mask is ignored (see Windows).
 
 Weight word layout
 ~~~~~~~~~~~~~~~~~~
 
 Each word of a feedline's weight store holds one sample's weights for its four lanes. Lane
 4f + m uses bits [32m+31:32m] of the word, with wI in [32m+15:32m] and wQ in [32m+31:32m+16],
-signed 16 bit.
+signed 16 bit. The bits of a lane that is not built are not read.
 
 Arithmetic
 ~~~~~~~~~~
@@ -519,15 +554,15 @@ Windows
 ~~~~~~~
 
 An acquire command (see Command words) names a feedline *f*, a lane mask, a length and a weight
-base address. Bit *m* of the mask selects lane 4f + m. The window has N = length + 1 samples, 1
-to 256.
+base address. Bit *m* of the mask selects lane 4f + m when that lane is built. The window has
+N = length + 1 samples, 1 to 256.
 
 Let A be the cycle in which the feedline accepts the acquire. The counted strobe is that of the
-lowest lane in the mask. The window's sample cycles are the first N cycles, from cycle A + 1 on,
-in which the counted strobe is high. In sample cycle *i* (0 to N - 1) every masked lane takes its
-own ``ddc_sample`` slice and weight word (base + i) mod 256. A masked lane whose own strobe is
-low in a sample cycle still takes its sample and sets its missed-strobe bit. Lanes outside the
-mask keep their sum, result and flags.
+lowest built lane in the mask. The window's sample cycles are the first N cycles, from cycle
+A + 1 on, in which the counted strobe is high. In sample cycle *i* (0 to N - 1) every masked lane
+takes its own ``ddc_sample`` slice and weight word (base + i) mod 256. A masked lane whose own
+strobe is low in a sample cycle still takes its sample and sets its missed-strobe bit. Lanes
+outside the mask keep their sum, result and flags.
 
 A feedline accepts an acquire when no window is open on it, or in the cycle after the one in
 which the last sample of the open window is present, or later. A channel whose acquire is due
@@ -552,11 +587,10 @@ sample cycle is not counted, and the window takes its sample at the next counted
 Strobe phase
 ~~~~~~~~~~~~
 
-``STATUS`` bit 2 (feedline 0) and bit 3 (feedline 1) hold bit 0 of T(*n*) for the latest cycle *n*
-in which a counted strobe of that feedline's window was present. Because the strobe is high in
-every second cycle, it tells you the parity of the timer in the cycles that carry samples. With
-it you can compute the cycle of each window's first and last samples, and so the cycle in which
-its result arrives.
+``STATUS`` bit 2 (feedline 0) and bit 3 (feedline 1) hold bit 0 of T(*n*) for the latest sample
+cycle *n* of a window on that feedline. Because the strobe is high in every second cycle, it
+tells you the parity of the timer in the cycles that carry samples. With it you can compute the
+cycle of each window's first and last samples, and so the cycle in which its result arrives.
 
 Fresh flag
 ~~~~~~~~~~
@@ -595,14 +629,16 @@ whether or not the queues run. When ``nbr_timer_sync`` is present in cycle *s* a
 accepted, T(*s* + 1) = ``TIMER_PRESET`` and the run bit is 1 from cycle *s* + 1. Before the run
 bit is set, no queue releases anything.
 
-A sync is ignored, and ``STATUS`` bit 1 is set, when in cycle *s* any channel plays (see
-Envelope output) or any feedline has a window open. A sync that arrives while commands wait in
-the queues is accepted. From the next cycle every waiting command is compared with the new
-timer, so a command whose time now lies up to 2^27 cycles behind the timer is released at once
-and sets the late bit. You must keep the times of queued commands within the new time base.
+A sync is ignored when in cycle *s* any channel plays (see Envelope output) or any feedline has
+a window open. ``STATUS`` bit 1 then reads 1 from cycle *s* + 2. A sync that arrives while
+commands wait in the queues is accepted. From the next cycle every waiting command is compared
+with the new timer, so a command whose time now lies up to 2^27 cycles behind the timer is
+released at once and sets the late bit. You must keep the times of queued commands within the
+new time base.
 
 After an accepted sync, each pulse candidate at the head of a queue is prepared again for the
-new time base. A candidate that becomes due before that is done waits and sets the late bit.
+new time base. A candidate that becomes due before that is done waits and sets the late bit. No
+pulse or pair is released in cycle *s* + 1.
 
 Command words
 -------------
@@ -676,12 +712,15 @@ command wait:
 - a pulse whose frame, or a pair either of whose frames, has an update that was released in an
   earlier cycle and is not yet written (see Frame file)
 - a pulse or pair whose candidate is not yet prepared (see Phase)
+- a frame update that would be queued while two earlier updates of its channel wait in the
+  phase-update unit (see Frame updates)
 - an acquire for a busy feedline
 - a pair whose second word has not been pushed yet
 
 A command reaches release on time when it was pushed at least 64 cycles before its time, the
 command two words ahead of it in its queue was released at least 32 cycles before its time, and
-no ring write to its frame and no accepted sync came in the 32 cycles before its time.
+no ring write to its frame, no update of its frame and no accepted sync came in the 32 cycles
+before its time.
 
 Pairs
 ~~~~~
@@ -717,6 +756,10 @@ cycle R + 1. The update executed in cycle *x* sets
 and the new offset holds from cycle *x* + 1, so back-to-back updates of one frame each see the
 one before. An update is pending from the cycle after its release through the cycle in which it
 executes.
+
+An update that would be queued waits in every cycle *y* in which two earlier updates of its
+channel execute after cycle *y* + 1, so the unit holds at most two updates of a channel beyond
+the next cycle.
 
 A ring write to a ``FRAME`` entry replaces the offset and the frequency together, in a cycle in
 which the phase-update unit writes nothing. Updates that execute after it add to the written
@@ -791,7 +834,7 @@ read, up to four cycles before it appears.
 A channel plays from its release cycle R through cycle R + 4 + 2L. A pulse that is due while its
 channel plays one released in cycle R with length L waits until cycle R + 2L, so it starts in
 the cycle after the previous pulse's last output cycle, without a gap. ``CH_STATUS`` bit 11
-shows that the channel plays.
+reads 1 from cycle R + 1 through R + 4 + 2L.
 
 Feedback latency
 ~~~~~~~~~~~~~~~~

@@ -3,25 +3,27 @@ PSEQ specification
 
 PSEQ is the measurement-conditioned pulse sequencer of one eight-qubit slice of the
 superconducting-qubit controller. The chip carries eight instances for 64 qubits. Each instance
-integrates and thresholds eight readout streams, routes the result bits to eight drive channels,
-and plays timed pulses whose envelope, phase and amplitude go to the upconverter. It keeps the
-readout and feedback scheme of "RISC-Q: A Generator for Real-Time Quantum Control
-System-on-Chips Compatible with RISC-V", section Qubit Controller. Each readout is integrated
-against a weight and thresholded, commands wait in timed queues against a shared timer, and both
-candidates of a conditional pulse are loaded ahead so that the result selects one without a
-branch.
+integrates and thresholds up to eight readout streams (four in this build), routes the result
+bits to eight drive channels, and plays timed pulses whose envelope, phase and amplitude go to
+the upconverter. It keeps the readout and feedback scheme of "RISC-Q: A Generator for Real-Time
+Quantum Control System-on-Chips Compatible with RISC-V", section Qubit Controller. Each readout
+is integrated against a weight and thresholded, commands wait in timed queues against a shared
+timer, and both candidates of a conditional pulse are loaded ahead so that the result selects
+one without a branch.
 
 The block is hardened flat on ASAP7 at 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C),
-with about 50,000 placed cells and eight SRAM macros. Its ports, registers, command words and
-timing rules are given in "PSEQ interface". This document gives the structure, the floorplan,
-the clocking and the verification plan.
+with eight SRAM macros. The requirements estimate about 50,000 placed cells, and the first
+synthesis puts this build near 72,000 (see Size and outline). Its ports, registers, command
+words and timing rules are given in "PSEQ interface". This document gives the structure, the
+floorplan, the clocking and the verification plan.
 
 Data flow
 ---------
 
-Samples from the down-converter enter at the west edge, one 12-bit complex sample per lane every
-two cycles. The readout lanes multiply each sample by its weight and accumulate the real part.
-At the end of a window each lane compares its sum with its threshold and sets its result bit.
+Samples from the down-converter enter at the west edge, one 12-bit complex sample per built
+lane every two cycles. The readout lanes multiply each sample by its weight and accumulate the
+real part. At the end of a window each lane compares its sum with its threshold and sets its
+result bit.
 The result router passes any lane's bit, or any of eight bits from other instances, to any
 drive channel. The eight channels release commands from their queues against the 48-bit timer.
 A released pulse reads its envelope from the envelope stores and leaves at the east edge with its
@@ -40,7 +42,7 @@ Units
      - count
      - function and pipeline
    * - ``ro_lane``
-     - 8
+     - 4 (``NUM_LANES``)
      - Registers its sample at the west edge. One 12 x 16 signed multiplier, in two stages, forms
        sI x wI and one cycle later sQ x wQ. The 40-bit accumulator adds the first product and
        subtracts the second. At the window end it compares the sum with the threshold, latches
@@ -80,9 +82,9 @@ Units
        offset beside the candidate. Frame writes are applied to entries in its pipeline as well
    * - ``phase_update``
      - 1
-     - A queue of released frame updates, executed one a cycle in channel order. Reads the entry,
-       adds the step and writes it back in one cycle, and sends each write to the waiting
-       candidates
+     - A queue of released frame updates with two places for each channel, executed one a cycle
+       in release order and channel order within a cycle. Reads the entry, adds the step and
+       writes it back in one cycle, and sends each write to the waiting candidates
    * - ``env_channel``
      - 8
      - Start register one edge after release, store read at edge 10 or 11 by its slot, a 128-bit
@@ -119,8 +121,9 @@ Memories
        slot toggle. The ring uses the slot of a channel that does not play
    * - ``u_wgt_store0``, ``1``
      - fakeram_256x128
-     - Weights of lanes 0 to 3 and 4 to 7, four lanes per word. The window reads at most one
-       cycle in two, and the ring uses the others
+     - Weights of feedline 0 (lanes 0 to 3) and feedline 1 (lanes 4 to 7), four lanes per word,
+       of which the built lanes read their own. The window reads at most one cycle in two, and
+       the ring uses the others
    * - ``u_cmd_table0``, ``1``
      - fakeram_256x64
      - Queues of channels 0 to 3 and 4 to 7, 64 words a channel
@@ -192,29 +195,59 @@ reason in the constraints.
 Size and outline
 ----------------
 
-The eight macros cover 6 x 16.72 x 84 + 2 x 16.72 x 42 = 9,831 um2. The cells are estimated at
-50,000, at an average of about 0.12 um2 a cell with one in seven a scan flop (SDFH, 0.36 um2),
-which is about 6,000 um2. At the starting utilization of 56% the core is about 28,000 um2. The
-requirements ask for a 4:3 rectangle with its long edges east and west, so the outline is 3:4
-(width east to west : height north to south), about 145 um wide and 193 um tall.
+The eight macros cover 6 x 16.72 x 84 + 2 x 16.72 x 42 = 9,831 um2.
 
-The cell count grows after synthesis by repair, clock-tree and hold buffers. The first estimate
-of that growth is about 7,000 cells, which are five hold buffers for each of the 976 SRAM inputs
-and about 2,200 buffers for the flops. ``NUM_LANES`` is chosen within 4 to 8 so that the synthesized count plus
-that allowance comes nearest 50,000 placed cells. A lane is worth about 1,100 to 1,500 cells.
-After the first full pass the measured growth replaces the allowance, and the outline is
-recomputed and fixed at RTL freeze. It does not grow after that.
+The plan estimated the block at 50,000 cells, with a lane worth about 1,100 to 1,500 cells. The
+first ASAP7 synthesis at 8 lanes (SS corner, ORFS synthesis with the flow's settings) gave 78,085
+cells. Each ``ro_lane`` came to 3,222 cells, so the eight lanes took 25,776 cells and the rest
+of the block about 52,300.
+
+The cell count grows after synthesis by repair, clock-tree and hold buffers. The allowance for
+that growth is 7,000 cells, which are five hold buffers for each of the 976 SRAM inputs and about
+2,200 buffers for the flops. ``NUM_LANES`` is chosen within 4 to 8 so that the synthesized count
+plus the allowance comes nearest 50,000 placed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``NUM_LANES``
+     - synthesized cells
+     - placed cells with the allowance
+   * - 8
+     - 78,085
+     - about 85,000
+   * - 6
+     - about 71,600
+     - about 78,600
+   * - 4
+     - about 65,200
+     - about 72,000
+
+The rule gives 4. Even at 4 lanes the block stays about 22,000 cells above the estimate, because
+the rest of the block alone is about 52,300 cells. ``NUM_LANES`` takes only even values, so that
+both feedlines keep lanes and both weight stores serve. Each feedline builds its lowest
+``NUM_LANES``/2 lanes. The block in this build reads out four qubits, with lanes 0 and 1 on
+feedline 0 and lanes 4 and 5 on feedline 1. The ports and registers of the lanes that are not
+built stay in place, and what they show is given in "PSEQ interface", section Built lanes.
+
+The outline is a 3:4 rectangle (width east to west : height north to south), so its long edges
+are east and west as the requirements ask, at the starting utilization of 56%. Its size is to be
+fixed from the measured placed count, which the flow gives. After the first full pass the
+measured growth replaces the allowance, and the outline is computed from the placed cells and the
+macros at 56% and fixed at RTL freeze. It does not grow after that.
 
 Fenced region
 ~~~~~~~~~~~~~
 
 The frame register file, both pulse-issue units and the phase-update unit sit in one placed
-region of at most 15% of the core, about 4,200 um2. By estimate, its 768 frame flops take about
-280 um2, the four 48-bit read muxes about 400 um2, the two pulse-issue units with their
-pipelined multipliers about 500 um2, and the phase-update unit about 50 um2. About 1,300 um2 of
-cells in the region leaves it near 30% full, so the read muxes have room for their wires. A
-script checks the region's share of the core and that every cell of these units lies inside it
-on the routed design.
+region of at most 15% of the core, and the region's size is set when the outline is fixed. By
+estimate, its 768 frame flops take about 280 um2, the four 48-bit read muxes about 400 um2, the
+two pulse-issue units with their pipelined multipliers about 500 um2, and the phase-update unit
+about 50 um2. About 1,300 um2 of cells leaves a region of 4,300 um2 near 30% full, so the read
+muxes have room for their wires. That region is 15% of a core of about 29,000 um2. A script
+checks the region's share of the core and that every cell of these units lies inside it on the
+routed design.
 
 Pins
 ~~~~
@@ -231,12 +264,13 @@ Pins
      - 200
      - M4, M6
      - ``ddc_sample`` and ``ddc_strobe``, each lane's 25 pins together, lanes 0 to 3 in the
-       north half and 4 to 7 in the south half
+       north half and 4 to 7 in the south half. The pins of lanes that are not built keep
+       their places
    * - east
      - 808
      - M4, M6
-     - ``duc_*``, each channel's 101 pins together, channels 0 to 3 in the north half. At
-       193 um the average pitch is 0.24 um, five M4 tracks of 0.048 um
+     - ``duc_*``, each channel's 101 pins together, channels 0 to 3 in the north half. An
+       east edge of 193 um gives an average pitch of 0.24 um, five M4 tracks of 0.048 um
    * - north
      - 17
      - M5, M7
@@ -251,10 +285,10 @@ Floorplan
 
 The data flows west to east, so the block is built in three bands.
 
-The west band holds the eight lanes, lanes 0 to 3 in the north half and 4 to 7 in the south
-half, each beside its west pins. The weight stores stand east of the lanes, ``u_wgt_store0`` in
-the north half and ``u_wgt_store1`` in the south half, unflipped so that their pins face west
-into the lanes.
+The west band holds the built lanes, those of feedline 0 (lanes 0 and 1) in the north half and
+those of feedline 1 (lanes 4 and 5) in the south half, each beside its west pins. The weight
+stores stand east of the lanes, ``u_wgt_store0`` in the north half and ``u_wgt_store1`` in the
+south half, unflipped so that their pins face west into the lanes.
 
 The centre band holds the router and timer at the north edge under the ``nbr_`` pins, the eight
 timed queues with ``u_cmd_table0`` in the north and ``u_cmd_table1`` in the south, and the ring
@@ -320,8 +354,9 @@ Verification
 The specification and the reference model (model/pseq_model.py) come before the RTL. The model
 is bit-exact at the ports for the lanes, the router, the queues and the release rule, the frame
 file with its units, and the envelope output. It takes the cycle of each release from its own
-rules, which are cycle-exact wherever "PSEQ interface" fixes the order, and you can check it by
-running ``python3 model/pseq_model.py --selftest``.
+rules, which are cycle-exact wherever "PSEQ interface" fixes the order. It takes ``NUM_LANES`` as
+a setting, 4 by default, and builds the lanes that "PSEQ interface" gives for it. You can check
+it by running ``python3 model/pseq_model.py --selftest``.
 
 The self-checking top-level testbench is written from the specification by someone other than
 the RTL's author. Its runs are:
@@ -333,9 +368,9 @@ the RTL's author. Its runs are:
    * - run
      - what it checks
    * - ``workload``
-     - Sustained back-to-back windows on every lane at one sample every two cycles, pulses on all
-       eight channels, conditional pairs and frame updates. It prints the two figures below, and
-       its activity gives the power
+     - Sustained back-to-back windows on every built lane at one sample every two cycles, pulses
+       on all eight channels, conditional pairs and frame updates. It prints the two figures
+       below, and its activity gives the power
    * - ``reset_core``
      - A core reset in mid-traffic with a push in flight, then an access in the first cycle that
        the node accepts after the reset
@@ -344,8 +379,9 @@ the RTL's author. Its runs are:
        once with its own data
    * - ``frames``
      - Four channels of one pulse-issue unit released in one cycle on four frames with an update
-       one cycle later, a layer of eight updates followed by eight pulses, updates inside the
-       pulse-issue pipeline, and a ring retune of a frame with pulses waiting
+       one cycle later, a layer of eight updates followed by eight pulses, a channel's third
+       update in a row behind that layer, updates inside the pulse-issue pipeline, and a ring
+       retune of a frame with pulses waiting
    * - ``feedback``
      - Feedback latency on local and looped-back remote results, both strobe phases, both slot
        parities, a pair timed one cycle early, and back-to-back windows with a pair on the later
@@ -364,7 +400,7 @@ the RTL's author. Its runs are:
      - Acquires for a busy feedline and acquires due together on one feedline
 
 The ``workload`` run prints ``FIGURE readout_cycles_per_sample``, the cycles per integrated
-sample per lane over sustained back-to-back windows on all lanes (at most 2.0), and
+sample per lane over sustained back-to-back windows on all built lanes (at most 2.0), and
 ``FIGURE feedback_latency_cycles``, the cycles from the last sample of a window to the first
 valid output of the selected pulse (at most 12, 12 by design).
 

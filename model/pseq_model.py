@@ -8,6 +8,9 @@ NUM_CHANNELS = 8
 NUM_FRAMES = 16
 NUM_FEEDLINES = 2
 LANES_PER_FEEDLINE = 4
+NUM_LANE_SLOTS = NUM_FEEDLINES * LANES_PER_FEEDLINE
+NUM_LANES = 4
+ALLOWED_LANE_COUNTS = (4, 6, 8)
 QUEUE_DEPTH = 64
 STORE_WORDS = 256
 
@@ -258,9 +261,19 @@ class Queue:
         return QUEUE_DEPTH * (self.channel % 4) + self.tail
 
 
+def built_lanes(num_lanes):
+    if num_lanes not in ALLOWED_LANE_COUNTS:
+        raise ValueError(f"NUM_LANES must be one of {ALLOWED_LANE_COUNTS}, not {num_lanes}")
+    per_feedline = num_lanes // NUM_FEEDLINES
+    return [LANES_PER_FEEDLINE * feedline + index
+            for feedline in range(NUM_FEEDLINES)
+            for index in range(per_feedline)]
+
+
 class Pseq:
-    def __init__(self, num_lanes=8):
+    def __init__(self, num_lanes=NUM_LANES):
         self.num_lanes = num_lanes
+        self.built = built_lanes(num_lanes)
         self.env_store = [[0] * STORE_WORDS for _ in range(4)]
         self.wgt_store = [[0] * STORE_WORDS for _ in range(NUM_FEEDLINES)]
         self.cmd_table = [[0] * STORE_WORDS for _ in range(2)]
@@ -273,16 +286,18 @@ class Pseq:
         self.preset = 0
         self.run = 0
         self.sync_ignored = 0
+        self.sync_refused = 0
+        self.sync_release_cycle = None
         self.strobe_phase = [0] * NUM_FEEDLINES
         self.store_refused = 0
         self.env_hold = [None] * 4
 
-        self.threshold = [0] * 8
-        self.lane_sum = [0] * 8
-        self.lane_result = [0] * 8
-        self.lane_fresh = [0] * 8
-        self.lane_missed = [0] * 8
-        self.lane_tag = [0] * 8
+        self.threshold = [0] * NUM_LANE_SLOTS
+        self.lane_sum = [0] * NUM_LANE_SLOTS
+        self.lane_result = [0] * NUM_LANE_SLOTS
+        self.lane_fresh = [0] * NUM_LANE_SLOTS
+        self.lane_missed = [0] * NUM_LANE_SLOTS
+        self.lane_tag = [0] * NUM_LANE_SLOTS
         self.lane_events = []
         self.fresh_clears = []
 
@@ -306,21 +321,21 @@ class Pseq:
 
     # Lanes and sources
     def lane_built(self, lane):
-        return lane < self.num_lanes
+        return lane in self.built
 
     def result_out(self):
-        return pack_lanes([self.lane_result[lane] if self.lane_built(lane) else 0 for lane in range(8)], 1)
+        return pack_lanes([self.lane_result[lane] if self.lane_built(lane) else 0 for lane in range(NUM_LANE_SLOTS)], 1)
 
     def source(self, channel, nbr_result_in):
         select = self.select[channel]
-        if select < 8:
+        if select < NUM_LANE_SLOTS:
             if not self.lane_built(select):
                 return 0, 0
             return self.lane_result[select], self.lane_fresh[select]
-        return (nbr_result_in >> (select - 8)) & 1, 1
+        return (nbr_result_in >> (select - NUM_LANE_SLOTS)) & 1, 1
 
     def waits_for_fresh(self, channel):
-        return self.select[channel] < 8 and not self.routed_fresh[channel]
+        return self.select[channel] < NUM_LANE_SLOTS and not self.routed_fresh[channel]
 
     # Playing and windows
     def playing(self, channel, cycle):
@@ -343,6 +358,16 @@ class Pseq:
             return True
         return window["last"] is not None and cycle >= window["last"] + 1
 
+    def update_places_held(self, channel, cycle):
+        held = 0
+        next_cycle = cycle
+        for update in self.pending_updates:
+            execute = max(next_cycle, update["release"] + 1)
+            next_cycle = execute + 1
+            if update["channel"] == channel and execute > cycle + 1:
+                held += 1
+        return held
+
     def frame_pending(self, frame, cycle):
         for update in self.pending_updates:
             if update["frame"] == frame and update["release"] < cycle:
@@ -363,15 +388,21 @@ class Pseq:
 
         self.execute_update(cycle)
 
+        # show the previous cycle's refused sync
+        if self.sync_refused:
+            self.sync_ignored = 1
+        self.sync_refused = 0
+
         next_timer = (self.timer + 1) & TIMER_MASK
         if nbr_timer_sync:
             busy = any(self.playing(channel, cycle) for channel in range(NUM_CHANNELS))
             busy = busy or any(self.window_open(feedline, cycle) for feedline in range(NUM_FEEDLINES))
             if busy:
-                self.sync_ignored = 1
+                self.sync_refused = 1
             else:
                 next_timer = self.preset
                 self.run = 1
+                self.sync_release_cycle = cycle + 1
 
         for channel in range(NUM_CHANNELS):
             result, fresh = self.source(channel, nbr_result_in)
@@ -455,7 +486,7 @@ class Pseq:
         opcode = command["opcode"]
         taken = 1
         if opcode == OP_PULSE:
-            if cycle < self.next_pulse_cycle[channel]:
+            if cycle < self.next_pulse_cycle[channel] or cycle == self.sync_release_cycle:
                 return
             if self.frame_pending(command["frame"], cycle):
                 return
@@ -466,7 +497,7 @@ class Pseq:
             second = decode_command(queue.words[1])
             if second["opcode"] != OP_PAIR_SECOND:
                 second = None
-            if cycle < self.next_pulse_cycle[channel]:
+            if cycle < self.next_pulse_cycle[channel] or cycle == self.sync_release_cycle:
                 return
             if self.waits_for_fresh(channel):
                 return
@@ -485,6 +516,8 @@ class Pseq:
             if command["conditional"] and self.waits_for_fresh(channel):
                 return
             if not command["conditional"] or self.routed_result[channel]:
+                if self.update_places_held(channel, cycle) >= 2:
+                    return
                 self.pending_updates.append({
                     "release": cycle,
                     "channel": channel,
@@ -631,10 +664,10 @@ class Pseq:
             return True, self.status()
         if address == ADDR_STORE_REFUSED:
             return True, self.store_refused
-        if ADDR_LANE_THRESHOLD <= address < ADDR_LANE_THRESHOLD + 8:
+        if ADDR_LANE_THRESHOLD <= address < ADDR_LANE_THRESHOLD + NUM_LANE_SLOTS:
             lane = address - ADDR_LANE_THRESHOLD
             return True, self.threshold[lane] & ((1 << SUM_BITS) - 1) if self.lane_built(lane) else 0
-        if ADDR_LANE_SUM <= address < ADDR_LANE_SUM + 8:
+        if ADDR_LANE_SUM <= address < ADDR_LANE_SUM + NUM_LANE_SLOTS:
             lane = address - ADDR_LANE_SUM
             if not self.lane_built(lane):
                 return True, 0
@@ -675,12 +708,12 @@ class Pseq:
             if (value >> 1) & 1:
                 self.sync_ignored = 0
             return True
-        if ADDR_LANE_THRESHOLD <= address < ADDR_LANE_THRESHOLD + 8:
+        if ADDR_LANE_THRESHOLD <= address < ADDR_LANE_THRESHOLD + NUM_LANE_SLOTS:
             lane = address - ADDR_LANE_THRESHOLD
             if self.lane_built(lane):
                 self.threshold[lane] = signed(value, SUM_BITS)
             return True
-        if ADDR_LANE_SUM <= address < ADDR_LANE_SUM + 8:
+        if ADDR_LANE_SUM <= address < ADDR_LANE_SUM + NUM_LANE_SLOTS:
             lane = address - ADDR_LANE_SUM
             if self.lane_built(lane) and (value >> 42) & 1:
                 self.lane_missed[lane] = 0
@@ -759,11 +792,11 @@ def synced_block(preset=0):
     return block
 
 
-def run_cycles(block, count, strobe_even=False, samples=None, loopback=False):
+def run_cycles(block, count, strobe_even=False, samples=None, loopback=False, strobe_lanes=0xFF):
     trace = {}
     for _ in range(count):
         cycle = block.cycle
-        strobe = 0xFF if (strobe_even and cycle % 2 == 0) else 0
+        strobe = strobe_lanes if (strobe_even and cycle % 2 == 0) else 0
         ddc = samples.get(cycle, 0) if samples else 0
         nbr = block.result_out() if loopback else 0
         trace[cycle] = block.step(ddc_sample=ddc, ddc_strobe=strobe, nbr_result_in=nbr)
@@ -820,7 +853,7 @@ def test_ring_packets(test):
 def test_registers(test):
     print("registers")
     block = Pseq()
-    test.check("ID", block.read(ADDR_ID), (True, 0x8_5053_4551))
+    test.check("ID", block.read(ADDR_ID), (True, 0x4_5053_4551))
     test.check("unmapped read", block.read(0x0100)[0], False)
     test.check("write to TIMER refused", block.write(ADDR_TIMER, 5), False)
     test.check("read of CH_PUSH refused", block.read(ADDR_CH_PUSH)[0], False)
@@ -878,7 +911,34 @@ def test_sync_rules(test):
     timer_before = block.timer
     block.step(nbr_timer_sync=1)
     test.check("sync during a pulse ignored", block.timer, timer_before + 1)
-    test.check("sync ignored bit", (block.read(ADDR_STATUS)[1] >> 1) & 1, 1)
+    test.check("sync ignored bit clear in s + 1", (block.read(ADDR_STATUS)[1] >> 1) & 1, 0)
+    block.write(ADDR_STATUS, 1 << 1)
+    block.step()
+    test.check("sync ignored bit set from s + 2 over a clear", (block.read(ADDR_STATUS)[1] >> 1) & 1, 1)
+
+    block = Pseq()
+    block.write(ADDR_CH_PUSH + 0, pulse_word(500, 0, 1, 0, 1))
+    block.write(ADDR_CH_PUSH + 1, wait_word(500))
+    block.write(ADDR_TIMER_PRESET, 500)
+    block.step(nbr_timer_sync=1)
+    run_cycles(block, 10)
+    released = {release["channel"]: release["cycle"] for release in block.releases}
+    test.check("wait due in s + 1 released in s + 1", released[1], 1)
+    test.check("pulse due in s + 1 released in s + 2", released[0], 2)
+    late = [(block.read(ADDR_CH_STATUS + channel)[1] >> 8) & 1 for channel in (0, 1)]
+    test.check("late on the pulse alone", late, [1, 0])
+
+
+def test_playing_status(test):
+    print("playing status")
+    block = synced_block(0)
+    block.write(ADDR_CH_PUSH + 0, pulse_word(10, 0, 1, 0, 2))
+    playing = {}
+    for _ in range(25):
+        playing[block.cycle] = (block.read(ADDR_CH_STATUS)[1] >> 11) & 1
+        block.step()
+    test.check("released in cycle 11", block.releases[0]["cycle"], 11)
+    test.check("playing from R + 1 through R + 4 + 2L", [playing[cycle] for cycle in (11, 12, 19, 20)], [0, 1, 1, 0])
 
 
 def test_feedback(test):
@@ -950,6 +1010,52 @@ def test_busy_feedline(test):
     test.check("late on the waiting channel", (block.read(ADDR_CH_STATUS + 1)[1] >> 8) & 1, 1)
 
 
+def test_built_lanes(test):
+    print("lanes built")
+    test.check("lanes of NUM_LANES 4", built_lanes(4), [0, 1, 4, 5])
+    test.check("lanes of NUM_LANES 6", built_lanes(6), [0, 1, 2, 4, 5, 6])
+    test.check("lanes of NUM_LANES 8", built_lanes(8), list(range(8)))
+    try:
+        built_lanes(5)
+        refused = False
+    except ValueError:
+        refused = True
+    test.check("odd NUM_LANES refused", refused, True)
+    test.check("ID of NUM_LANES 6", Pseq(6).read(ADDR_ID)[1], 0x6_5053_4551)
+    full = Pseq(8)
+    full.write(ADDR_LANE_THRESHOLD + 2, 77)
+    test.check("lane 2 threshold kept at 8 lanes", full.read(ADDR_LANE_THRESHOLD + 2)[1], 77)
+
+    block = synced_block(0)
+    for word in range(2):
+        block.write(ADDR_WGT_STORE + word, pack_weight_word([(1, 0)] * 4))
+    block.write(ADDR_LANE_THRESHOLD + 1, 5)
+    block.write(ADDR_LANE_THRESHOLD + 2, -100)
+    test.check("threshold of lane 1", block.read(ADDR_LANE_THRESHOLD + 1)[1], 5)
+    test.check("threshold of absent lane 2 reads 0", block.read(ADDR_LANE_THRESHOLD + 2)[1], 0)
+    block.write(ADDR_CH_SELECT + 2, 1)
+    block.write(ADDR_CH_SELECT + 3, 2)
+    block.write(ADDR_CH_PUSH + 0, acquire_word(20, 0, 0b0110, 2, 0))
+    block.write(ADDR_CH_PUSH + 1, acquire_word(20, 1, 0b1100, 2, 0))
+    for channel in (2, 3):
+        for word in pair_words(40, (0, 100, 0, 1), (0, 200, 0, 1)):
+            block.write(ADDR_CH_PUSH + channel, word)
+    samples = {22: pack_ddc([(0, 0), (3, 0), (100, 0)]), 24: pack_ddc([(0, 0), (3, 0), (100, 0)])}
+    trace = run_cycles(block, 60, strobe_even=True, samples=samples, strobe_lanes=0b0000_0010)
+    lane_one = block.read(ADDR_LANE_SUM + 1)[1]
+    test.check("counted strobe of lowest built lane", lane_one & ((1 << 40) - 1), 6)
+    test.check("lane 1 result, fresh, no miss", lane_one >> 40, 0b011)
+    test.check("absent lane 2 sum reads 0", block.read(ADDR_LANE_SUM + 2)[1], 0)
+    test.check("absent lane result bit 0", trace[59]["nbr_result_out"], 0b0000_0010)
+    test.check("mixed mask is no bad command", (block.read(ADDR_CH_STATUS + 0)[1] >> 10) & 1, 0)
+    test.check("mask of absent lanes is a bad command", (block.read(ADDR_CH_STATUS + 1)[1] >> 10) & 1, 1)
+    released = {release["channel"]: release["cycle"] for release in block.releases}
+    test.check("mask of absent lanes accepted on time", released.get(1), 21)
+    test.check("no window on feedline 1", block.windows[1], None)
+    test.check("pair on lane 1 released", released.get(2), 41)
+    test.check("pair on absent lane 2 waits", (released.get(3), block.read(ADDR_CH_STATUS + 3)[1] & 0x7F), (None, 2))
+
+
 def test_update_layer(test):
     print("layer of eight updates")
     block = synced_block(0)
@@ -963,6 +1069,20 @@ def test_update_layer(test):
     test.check("pulses start in channel order", starts, [108 + channel for channel in range(NUM_CHANNELS)])
     phases = [trace[starts[channel]]["phases"][channel] for channel in range(NUM_CHANNELS)]
     test.check("phases see their updates", phases, expected_phases)
+
+
+def test_update_places(test):
+    print("two update places a channel")
+    block = synced_block(0)
+    for channel in range(NUM_CHANNELS):
+        block.write(ADDR_CH_PUSH + channel, update_word(100, channel, 1))
+    block.write(ADDR_CH_PUSH + 7, update_word(101, 8, 1))
+    block.write(ADDR_CH_PUSH + 7, update_word(102, 9, 1))
+    run_cycles(block, 130)
+    released = [release["cycle"] for release in block.releases if release["channel"] == 7]
+    test.check("third update waits for a place", released, [101, 102, 108])
+    test.check("waiting update sets late", (block.read(ADDR_CH_STATUS + 7)[1] >> 8) & 1, 1)
+    test.check("every step added", [block.frame_offset[frame] for frame in (7, 8, 9)], [1, 1, 1])
 
 
 def test_frame_retune(test):
@@ -1002,7 +1122,10 @@ def selftest():
     test_feedback(test)
     test_back_to_back(test)
     test_busy_feedline(test)
+    test_playing_status(test)
+    test_built_lanes(test)
     test_update_layer(test)
+    test_update_places(test)
     test_frame_retune(test)
     test_store_holding(test)
     print(f"{test.passed} passed, {test.failed} failed")

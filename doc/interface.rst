@@ -716,11 +716,19 @@ command wait:
   phase-update unit (see Frame updates)
 - an acquire for a busy feedline
 - a pair whose second word has not been pushed yet
+- a command that is not yet in the channel's head
+
+The head holds the next two words of the queue. A word enters it when the word two ahead of it
+has left, through the command table's fetch, which serves the table's four channels and the ring
+in turn. A command released in cycle R therefore lets the word two behind it be released in
+R + 3 at the earliest, and later when the fetch serves others first. This wait applies to every
+kind of command, frame updates and acquires too.
 
 A command reaches release on time when it was pushed at least 64 cycles before its time, the
 command two words ahead of it in its queue was released at least 32 cycles before its time, and
 no ring write to its frame, no update of its frame and no accepted sync came in the 32 cycles
-before its time.
+before its time. A command outside this rule is released no earlier than the list above gives,
+and may be later. It keeps its order in the queue and sets the late bit.
 
 Pairs
 ~~~~~

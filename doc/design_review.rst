@@ -3,7 +3,7 @@ PSEQ design review
 
 The plan of PSEQ was reviewed before any design work, from the requirements and the plan alone,
 by working concrete cases through it and recomputing its budgets. A second review of the plan
-added six cases. Every finding below held for the plan and is fixed in it. The table gives the
+added six cases. Every finding in the first table held for the plan and is fixed in it. The table gives the
 failing case, its severity, the fix and the testbench run or flow run that covers it. The rules
 that the fixes set are stated in "PSEQ interface".
 
@@ -143,3 +143,79 @@ that the fixes set are stated in "PSEQ interface".
      - An acquire for a busy feedline waits at its queue head and sets the late bit. Acquires due
        together are accepted in channel order.
      - testbench run ``acquire``
+
+Review of the lane-count change
+-------------------------------
+
+The change to four lanes (lanes 0, 1, 4 and 5 built) was reviewed in the same way. Its findings
+are fixed in "PSEQ specification", "PSEQ interface" and the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 33 8 30 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A pair routed to a lane that is not built waits forever and blocks its queue, and no
+       flag is set. When the select is corrected more than 2^27 cycles later, the pair waits
+       until its time comes round again.
+     - medium
+     - A write to ``CH_SELECT`` that names a lane that is not built is refused with an error
+       response, and the old select is kept.
+     - testbench run ``acquire``, a refused ``CH_SELECT`` write that keeps the old source
+   * - F2
+     - The constant ``nbr_result_out`` bits of lanes that are not built look like results to
+       other instances and to the correction decoder.
+     - medium
+     - These bits are stated to be constant 0 and must not be routed to another instance's
+       router or to the decoder. The integration notes list the live bits.
+     - "PSEQ integration notes", sections Build of this release and Result bits
+   * - F3
+     - The rule that every output is driven straight from a register is false for the constant
+       ``nbr_result_out`` bits, and the inputs of lanes that are not built have no port
+       register.
+     - low
+     - Both exceptions are stated beside the rule.
+     - the port-register skew script at the first full pass
+   * - F4
+     - The size figures were extrapolated from the 8-lane synthesis.
+     - low
+     - The specification gives the measured 4-lane synthesis and floorplan of run 2 (66,141
+       cells, a core of 160.27 x 213.57 um, a frame region of 12.5%), and the outline is
+       provisional until the placed count is measured at RTL freeze.
+     - "PSEQ specification", section Size and outline, and the run records
+   * - F5
+     - ``NUM_LANES`` of 6 or 8 would not fit the frozen outline and is not tested.
+     - low
+     - ``NUM_LANES`` is fixed at 4 with the outline at RTL freeze. 6 and 8 remain supported by
+       the RTL's structure but are not tested and would need a new outline. Odd values are not
+       supported.
+     - "PSEQ specification", section Size and outline, and the run records
+   * - F6
+     - The ``ro_window`` row of the specification counted samples on the lowest masked lane's
+       strobe, which can be a lane that is not built.
+     - low
+     - The row names the lowest built lane in the mask, as the interface does.
+     - "PSEQ specification", section Units
+   * - F7
+     - Threshold writes and acquire mask bits for lanes that are not built are accepted
+       silently.
+     - low
+     - A write to ``LANE_THRESHOLD`` of a lane that is not built gets an error response, and
+       reads return 0 as before. An acquire whose mask names a lane that is not built sets the
+       bad command bit when it is released, and its built lanes acquire as usual. Software can
+       read ``NUM_LANES`` from ``ID`` bits [35:32].
+     - testbench run ``acquire``, a refused threshold write and a mask with a lane that is not
+       built
+
+The reviewer also asked for the cost of the change to be confirmed. With four lanes in each of
+the eight instances, the chip reads out 32 of its 64 qubits, half as many as planned. The four
+lanes left out would take about 2,800 um2 of core (four lanes of about 390 um2 of cells in run
+1, at 56%). The floorplans give nearly the same figure. The 8-lane core of run 1 (166.27 x
+221.67 um) was 2,628 um2 larger than the 4-lane core of run 2, which is 7.7% of the latter,
+although the RTL of run 2 also carried the first timing fixes. The requirements accept 4 to 8
+lanes, so four lanes stand.

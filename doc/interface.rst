@@ -99,7 +99,9 @@ Ports
      - out
      - 8
      - core_clk
-     - Bit *k* is the result register of lane *k*
+     - Bit *k* is the result register of lane *k*. The bits of lanes that are not built are
+       constant 0 and must not be routed to another instance's router or to the correction
+       decoder
    * - ``nbr_timer_sync``
      - in
      - 1
@@ -142,12 +144,15 @@ Ports
      - Scan chain outputs
 
 The port timing budgets are given in "PSEQ specification", section Timing budgets.
-Every output is driven straight from a register. ``nbr_result_in`` is taken by the router
-register alone, and ``nbr_timer_sync`` by the timer and its status bits.
+Every output is driven straight from a register, except the bits of ``nbr_result_out`` of
+lanes that are not built, which are tied to 0. ``nbr_result_in`` is taken by the router register
+alone, and ``nbr_timer_sync`` by the timer and its status bits. The ``ddc_sample`` slices and
+``ddc_strobe`` bits of lanes that are not built have no port register and reach no logic.
 
-The block is built with ``NUM_LANES`` readout lanes, which is 4, 6 or 8. ``NUM_LANES`` is 4 in
-this build. The ports and the address map keep their full width for every value. Which lanes
-are built, and what you see of a lane that is not, is given in Built lanes (see Readout).
+The block is built with ``NUM_LANES`` readout lanes. ``NUM_LANES`` is 4 in this build, and the
+values that the RTL's structure supports are given in "PSEQ specification", section Size and
+outline. The ports and the address map keep their full width for every value. Which lanes are
+built, and what you see of a lane that is not, is given in Built lanes (see Readout).
 
 Clocks and resets
 -----------------
@@ -288,6 +293,9 @@ response and change nothing:
 - a write to a command table word
 - a push to a full queue
 - a second write to a store while the first one waits in its holding register
+- a write to ``LANE_THRESHOLD`` of a lane that is not built
+- a write to ``CH_SELECT`` whose value names a lane that is not built, so the channel keeps its
+  old source
 
 A write to a register with W1C bits clears each W1C bit that is written as 1 and leaves every
 other bit as it is. An event that sets a W1C bit in the cycle of the write wins, and the bit
@@ -450,7 +458,8 @@ Register fields
      - [3:0]
      - RW
      - 0
-     - Result source. 0 to 7 select lane 0 to 7, 8 to 15 select ``nbr_result_in[0]`` to ``[7]``
+     - Result source. 0 to 7 select lane 0 to 7, 8 to 15 select ``nbr_result_in[0]`` to ``[7]``.
+       A value that names a lane that is not built is refused (see Access rules)
    * - ``CH_PUSH`` c
      - [63:0]
      - W
@@ -507,8 +516,8 @@ Built lanes
 
 Each feedline builds its lowest ``NUM_LANES``/2 lanes, so feedline *f* has lanes 4f to
 4f + ``NUM_LANES``/2 - 1. Both feedlines keep lanes and both weight stores are in use for every
-allowed value. In this build the block reads out four qubits, on lanes 0 and 1 of feedline 0 and
-lanes 4 and 5 of feedline 1.
+supported value. In this build the block reads out four qubits, on lanes 0 and 1 of feedline 0
+and lanes 4 and 5 of feedline 1. Software can read ``NUM_LANES`` from ``ID`` bits [35:32].
 
 .. list-table::
    :header-rows: 1
@@ -526,12 +535,15 @@ lanes 4 and 5 of feedline 1.
 A lane that is not built is seen at the ports and registers as follows:
 
 - Its ``ddc_sample`` slice and its ``ddc_strobe`` bit are not read.
-- Its bit of ``nbr_result_out`` is 0.
-- Its ``LANE_THRESHOLD`` and ``LANE_SUM`` registers read 0, and writes to them are ignored.
-- A channel whose ``CH_SELECT`` names it gets a routed result of 0 and a routed fresh flag of 0.
-  A pair or conditional frame update routed to it therefore waits until you select another
-  source.
-- Its bit in an acquire mask is ignored (see Windows).
+- Its bit of ``nbr_result_out`` is constant 0 and carries no result. You must not route it to
+  another instance's router or to the correction decoder. The live bits are listed in "PSEQ
+  integration notes", section Build of this release.
+- Its ``LANE_THRESHOLD`` and ``LANE_SUM`` registers read 0. A write to its ``LANE_THRESHOLD`` is
+  refused with an error response, and a write to its ``LANE_SUM`` is ignored.
+- A write to ``CH_SELECT`` that names it is refused with an error response, and the channel keeps
+  its old source. No channel can route a lane that is not built.
+- Its bit in an acquire mask selects nothing and sets the channel's bad command bit (see
+  Windows).
 
 Weight word layout
 ~~~~~~~~~~~~~~~~~~
@@ -554,15 +566,15 @@ Windows
 ~~~~~~~
 
 An acquire command (see Command words) names a feedline *f*, a lane mask, a length and a weight
-base address. Bit *m* of the mask selects lane 4f + m when that lane is built. The window has
-N = length + 1 samples, 1 to 256.
+base address. Bit *m* of the mask selects lane 4f + m. The window has N = length + 1 samples,
+1 to 256.
 
 Let A be the cycle in which the feedline accepts the acquire. The counted strobe is that of the
 lowest built lane in the mask. The window's sample cycles are the first N cycles, from cycle
-A + 1 on, in which the counted strobe is high. In sample cycle *i* (0 to N - 1) every masked lane
-takes its own ``ddc_sample`` slice and weight word (base + i) mod 256. A masked lane whose own
-strobe is low in a sample cycle still takes its sample and sets its missed-strobe bit. Lanes
-outside the mask keep their sum, result and flags.
+A + 1 on, in which the counted strobe is high. In sample cycle *i* (0 to N - 1) every built lane
+in the mask takes its own ``ddc_sample`` slice and weight word (base + i) mod 256. A masked lane
+whose own strobe is low in a sample cycle still takes its sample and sets its missed-strobe bit.
+Lanes outside the mask keep their sum, result and flags.
 
 A feedline accepts an acquire when no window is open on it, or in the cycle after the one in
 which the last sample of the open window is present, or later. A channel whose acquire is due
@@ -578,8 +590,9 @@ every two cycles without a gap.
 The window is open from cycle A through the cycle after its last sample (``STATUS`` bits 4 and
 5). If the counted strobe stops, the window stays open until it has N samples.
 
-An acquire whose mask selects no lane that is built is accepted by the rules above, opens no
-window and sets the channel's bad command bit.
+An acquire whose mask names a lane that is not built, or names no built lane at all, sets the
+channel's bad command bit when it is released. The built lanes of its mask acquire as usual.
+An acquire whose mask names no built lane is accepted by the rules above and opens no window.
 
 A lane takes at most one sample every two cycles. A counted strobe in the cycle right after a
 sample cycle is not counted, and the window takes its sample at the next counted strobe.

@@ -12,10 +12,10 @@ timer, and both candidates of a conditional pulse are loaded ahead so that the r
 one without a branch.
 
 The block is hardened flat on ASAP7 at 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C),
-with eight SRAM macros. The requirements estimate about 50,000 placed cells, and the first
-synthesis puts this build near 72,000 (see Size and outline). Its ports, registers, command
-words and timing rules are given in "PSEQ interface". This document gives the structure, the
-floorplan, the clocking and the verification plan.
+with eight SRAM macros. The requirements estimate about 50,000 placed cells, and the 4-lane
+synthesis gave 66,141 cells before placement (see Size and outline). Its ports, registers,
+command words and timing rules are given in "PSEQ interface". This document gives the structure,
+the floorplan, the clocking and the verification plan.
 
 Data flow
 ---------
@@ -50,9 +50,9 @@ Units
        drives ``nbr_result_out``
    * - ``ro_window``
      - 2
-     - Accepts acquires for its feedline, counts the window's samples on the lowest masked
-       lane's strobe, reads one weight word per sample from its store one sample ahead, and marks
-       the last sample. Records the strobe phase and missed strobes
+     - Accepts acquires for its feedline, counts the window's samples on the strobe of the
+       lowest built lane in the mask, reads one weight word per sample from its store one
+       sample ahead, and marks the last sample. Records the strobe phase and missed strobes
    * - ``res_router``
      - 1
      - A 16-to-1 select per channel into one register stage, which also takes ``nbr_result_in``
@@ -198,14 +198,15 @@ Size and outline
 The eight macros cover 6 x 16.72 x 84 + 2 x 16.72 x 42 = 9,831 um2.
 
 The plan estimated the block at 50,000 cells, with a lane worth about 1,100 to 1,500 cells. The
-first ASAP7 synthesis at 8 lanes (SS corner, ORFS synthesis with the flow's settings) gave 78,085
-cells. Each ``ro_lane`` came to 3,222 cells, so the eight lanes took 25,776 cells and the rest
-of the block about 52,300.
+first ASAP7 synthesis at 8 lanes (run 1, SS corner, ORFS synthesis with the flow's settings)
+gave 78,085 cells. Each ``ro_lane`` came to 3,222 cells, so the eight lanes took 25,776 cells
+and the rest of the block about 52,300.
 
 The cell count grows after synthesis by repair, clock-tree and hold buffers. The allowance for
 that growth is 7,000 cells, which are five hold buffers for each of the 976 SRAM inputs and about
-2,200 buffers for the flops. ``NUM_LANES`` is chosen within 4 to 8 so that the synthesized count
-plus the allowance comes nearest 50,000 placed cells.
+2,200 buffers for the flops. ``NUM_LANES`` was chosen within 4 to 8 so that the synthesized count
+plus the allowance comes nearest 50,000 placed cells, which gave 4. The table compares run 1
+with the 4-lane synthesis of run 2 (ORFS at SS, RTL with the first timing fixes).
 
 .. list-table::
    :header-rows: 1
@@ -214,40 +215,41 @@ plus the allowance comes nearest 50,000 placed cells.
    * - ``NUM_LANES``
      - synthesized cells
      - placed cells with the allowance
-   * - 8
+   * - 8 (run 1)
      - 78,085
      - about 85,000
-   * - 6
-     - about 71,600
-     - about 78,600
-   * - 4
-     - about 65,200
-     - about 72,000
+   * - 4 (run 2)
+     - 66,141
+     - about 73,000
 
-The rule gives 4. Even at 4 lanes the block stays about 22,000 cells above the estimate, because
-the rest of the block alone is about 52,300 cells. ``NUM_LANES`` takes only even values, so that
-both feedlines keep lanes and both weight stores serve. Each feedline builds its lowest
-``NUM_LANES``/2 lanes. The block in this build reads out four qubits, with lanes 0 and 1 on
-feedline 0 and lanes 4 and 5 on feedline 1. The ports and registers of the lanes that are not
-built stay in place, and what they show is given in "PSEQ interface", section Built lanes.
+In run 2 each ``ro_lane`` came to 3,003 cells, and the netlist held 10,671 flops and 8,460 um2 of
+cells, macros aside. The block stays about 23,000 cells above the estimate, because the rest of
+the block alone is about 54,100 cells.
+
+``NUM_LANES`` is fixed at 4 with the outline at RTL freeze. The RTL's structure still supports 6
+and 8, but those values are not tested and would need a new outline. Odd values are not
+supported, so that both feedlines keep lanes and both weight stores serve. Each feedline builds
+its lowest ``NUM_LANES``/2 lanes. The block in this build reads out four qubits, with lanes 0 and
+1 on feedline 0 and lanes 4 and 5 on feedline 1. The ports and registers of the lanes that are
+not built stay in place, and what they show is given in "PSEQ interface", section Built lanes.
 
 The outline is a 3:4 rectangle (width east to west : height north to south), so its long edges
-are east and west as the requirements ask, at the starting utilization of 56%. Its size is to be
-fixed from the measured placed count, which the flow gives. After the first full pass the
-measured growth replaces the allowance, and the outline is computed from the placed cells and the
-macros at 56% and fixed at RTL freeze. It does not grow after that.
+are east and west as the requirements ask. The flow sizes the core so that the standard cells
+(after the swap to scan flops) and the macros fill 56% of it. The floorplan of run 2 fills
+56.07% and gives a core of 160.27 x 213.57 um (34,229 um2) in a die of 162.43 x 215.73 um. This
+outline is provisional. It is computed again from the measured placed count at RTL freeze, and
+it does not grow after that.
 
 Fenced region
 ~~~~~~~~~~~~~
 
 The frame register file, both pulse-issue units and the phase-update unit sit in one placed
-region of at most 15% of the core, and the region's size is set when the outline is fixed. By
-estimate, its 768 frame flops take about 280 um2, the four 48-bit read muxes about 400 um2, the
-two pulse-issue units with their pipelined multipliers about 500 um2, and the phase-update unit
-about 50 um2. About 1,300 um2 of cells leaves a region of 4,300 um2 near 30% full, so the read
-muxes have room for their wires. That region is 15% of a core of about 29,000 um2. A script
-checks the region's share of the core and that every cell of these units lies inside it on the
-routed design.
+region of at most 15% of the core. The flow makes the region at least half as tall as the core
+and sizes it so that the cells of these units fill 45% of it, which leaves the read muxes room
+for their wires. The floorplan of run 2 gives a region of 40.1 x 106.8 um (4,283 um2), 12.5% of
+the core, which holds about 1,930 um2 of cells. The region is sized again with the outline at
+RTL freeze. A script checks the region's share of the core and that every cell of these units
+lies inside it on the routed design.
 
 Pins
 ~~~~
@@ -269,8 +271,9 @@ Pins
    * - east
      - 808
      - M4, M6
-     - ``duc_*``, each channel's 101 pins together, channels 0 to 3 in the north half. An
-       east edge of 193 um gives an average pitch of 0.24 um, five M4 tracks of 0.048 um
+     - ``duc_*``, each channel's 101 pins together, channels 0 to 3 in the north half. The
+       east edge of run 2 (215.73 um) gives an average pitch of 0.27 um, about five and a half
+       M4 tracks of 0.048 um
    * - north
      - 17
      - M5, M7
@@ -313,7 +316,7 @@ global route.
 Clock tree
 ----------
 
-One ``core_clk`` tree serves about 8,000 flops and the eight SRAM clock pins, which hang on the
+One ``core_clk`` tree serves about 10,700 flops and the eight SRAM clock pins, which hang on the
 register tree and have no tree of their own. Clock wires use M5 and above with double spacing.
 The ``ring_clk`` tree serves only the ring node at the south edge. The port registers of all four
 edges are held within 30 ps of the mean arrival, and a script reports their skew and the
@@ -397,7 +400,8 @@ the RTL's author. Its runs are:
      - Pulses that wait for the previous pulse or for a result, with their phase at the actual
        start
    * - ``acquire``
-     - Acquires for a busy feedline and acquires due together on one feedline
+     - Acquires for a busy feedline, acquires due together on one feedline, and the acquire
+       masks, threshold writes and ``CH_SELECT`` writes that name lanes that are not built
 
 The ``workload`` run prints ``FIGURE readout_cycles_per_sample``, the cycles per integrated
 sample per lane over sustained back-to-back windows on all built lanes (at most 2.0), and

@@ -329,8 +329,6 @@ class Pseq:
     def source(self, channel, nbr_result_in):
         select = self.select[channel]
         if select < NUM_LANE_SLOTS:
-            if not self.lane_built(select):
-                return 0, 0
             return self.lane_result[select], self.lane_fresh[select]
         return (nbr_result_in >> (select - NUM_LANE_SLOTS)) & 1, 1
 
@@ -532,7 +530,7 @@ class Pseq:
             lanes = self.acquire_lanes(command)
             if lanes:
                 self.accept_acquire(cycle, command, lanes)
-            else:
+            if not lanes or self.names_absent_lane(command):
                 self.bad[channel] = 1
         elif opcode != OP_WAIT:
             self.bad[channel] = 1
@@ -566,6 +564,13 @@ class Pseq:
             if (command["mask"] >> bit) & 1 and self.lane_built(lane):
                 lanes.append(lane)
         return lanes
+
+    def names_absent_lane(self, command):
+        for bit in range(LANES_PER_FEEDLINE):
+            lane = LANES_PER_FEEDLINE * command["feedline"] + bit
+            if (command["mask"] >> bit) & 1 and not self.lane_built(lane):
+                return True
+        return False
 
     def accept_acquire(self, cycle, command, lanes):
         tags = {}
@@ -710,8 +715,9 @@ class Pseq:
             return True
         if ADDR_LANE_THRESHOLD <= address < ADDR_LANE_THRESHOLD + NUM_LANE_SLOTS:
             lane = address - ADDR_LANE_THRESHOLD
-            if self.lane_built(lane):
-                self.threshold[lane] = signed(value, SUM_BITS)
+            if not self.lane_built(lane):
+                return False
+            self.threshold[lane] = signed(value, SUM_BITS)
             return True
         if ADDR_LANE_SUM <= address < ADDR_LANE_SUM + NUM_LANE_SLOTS:
             lane = address - ADDR_LANE_SUM
@@ -719,7 +725,10 @@ class Pseq:
                 self.lane_missed[lane] = 0
             return True
         if ADDR_CH_SELECT <= address < ADDR_CH_SELECT + 8:
-            self.select[address - ADDR_CH_SELECT] = value & 0xF
+            select = value & 0xF
+            if select < NUM_LANE_SLOTS and not self.lane_built(select):
+                return False
+            self.select[address - ADDR_CH_SELECT] = select
             return True
         if ADDR_CH_PUSH <= address < ADDR_CH_PUSH + 8:
             return self.push(address - ADDR_CH_PUSH, value & ((1 << 64) - 1))
@@ -973,6 +982,7 @@ def test_feedback(test):
     test.check("on-time pair late clear", (block.read(ADDR_CH_STATUS + 2)[1] >> 8) & 1, 0)
     test.check("remote pair latency 12", first_valid(trace, 4) - 28, 12)
     test.check("remote pair plays the second word", trace[40]["samples"][4] & 0xFFFF, 20)
+    test.check("mask of built lanes is no bad command", (block.read(ADDR_CH_STATUS + 0)[1] >> 10) & 1, 0)
 
 
 def test_back_to_back(test):
@@ -1025,16 +1035,20 @@ def test_built_lanes(test):
     full = Pseq(8)
     full.write(ADDR_LANE_THRESHOLD + 2, 77)
     test.check("lane 2 threshold kept at 8 lanes", full.read(ADDR_LANE_THRESHOLD + 2)[1], 77)
+    test.check("select of lane 2 at 8 lanes", full.write(ADDR_CH_SELECT, 2), True)
 
     block = synced_block(0)
     for word in range(2):
         block.write(ADDR_WGT_STORE + word, pack_weight_word([(1, 0)] * 4))
-    block.write(ADDR_LANE_THRESHOLD + 1, 5)
-    block.write(ADDR_LANE_THRESHOLD + 2, -100)
+    test.check("threshold write of lane 1", block.write(ADDR_LANE_THRESHOLD + 1, 5), True)
+    test.check("threshold write of absent lane 2 refused", block.write(ADDR_LANE_THRESHOLD + 2, -100), False)
     test.check("threshold of lane 1", block.read(ADDR_LANE_THRESHOLD + 1)[1], 5)
-    test.check("threshold of absent lane 2 reads 0", block.read(ADDR_LANE_THRESHOLD + 2)[1], 0)
-    block.write(ADDR_CH_SELECT + 2, 1)
-    block.write(ADDR_CH_SELECT + 3, 2)
+    test.check("threshold of absent lane 2 reads 0", block.read(ADDR_LANE_THRESHOLD + 2), (True, 0))
+    test.check("select of lane 1", block.write(ADDR_CH_SELECT + 2, 1), True)
+    test.check("select of nbr_result_in[1]", block.write(ADDR_CH_SELECT + 3, 9), True)
+    test.check("select of absent lane 2 refused", block.write(ADDR_CH_SELECT + 3, 2), False)
+    test.check("select of absent lane 7 refused", block.write(ADDR_CH_SELECT + 3, 7), False)
+    test.check("refused select keeps the old source", block.read(ADDR_CH_SELECT + 3)[1], 9)
     block.write(ADDR_CH_PUSH + 0, acquire_word(20, 0, 0b0110, 2, 0))
     block.write(ADDR_CH_PUSH + 1, acquire_word(20, 1, 0b1100, 2, 0))
     for channel in (2, 3):
@@ -1047,13 +1061,14 @@ def test_built_lanes(test):
     test.check("lane 1 result, fresh, no miss", lane_one >> 40, 0b011)
     test.check("absent lane 2 sum reads 0", block.read(ADDR_LANE_SUM + 2)[1], 0)
     test.check("absent lane result bit 0", trace[59]["nbr_result_out"], 0b0000_0010)
-    test.check("mixed mask is no bad command", (block.read(ADDR_CH_STATUS + 0)[1] >> 10) & 1, 0)
+    test.check("mask naming an absent lane is a bad command", (block.read(ADDR_CH_STATUS + 0)[1] >> 10) & 1, 1)
     test.check("mask of absent lanes is a bad command", (block.read(ADDR_CH_STATUS + 1)[1] >> 10) & 1, 1)
     released = {release["channel"]: release["cycle"] for release in block.releases}
     test.check("mask of absent lanes accepted on time", released.get(1), 21)
     test.check("no window on feedline 1", block.windows[1], None)
     test.check("pair on lane 1 released", released.get(2), 41)
-    test.check("pair on absent lane 2 waits", (released.get(3), block.read(ADDR_CH_STATUS + 3)[1] & 0x7F), (None, 2))
+    test.check("pair on the kept source released on time", released.get(3), 41)
+    test.check("pair on the kept source plays the first word", trace[46]["amplitudes"][3], 100)
 
 
 def test_update_layer(test):

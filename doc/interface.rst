@@ -738,7 +738,9 @@ R + 3 at the earliest, and later when the fetch serves others first. This wait a
 kind of command, frame updates and acquires too.
 
 A command reaches release on time when it was pushed at least 64 cycles before its time, the
-command two words ahead of it in its queue was released at least 32 cycles before its time, and
+command two words ahead of it in its queue was released at least 32 cycles before its time (for
+a pair, the command two words ahead of its second word, which is the command right ahead of the
+pair), and
 no ring write to its frame, no update of its frame and no accepted sync came in the 32 cycles
 before its time. A command outside this rule is released no earlier than the list above gives,
 and may be later. It keeps its order in the queue and sets the late bit.

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# PSEQ CI checks
+set -uo pipefail
+mkdir -p build
+passed=0
+failed=0
+
+# Record one step
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@"; then
+        echo "ok   $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name"
+        failed=$((failed + 1))
+    fi
+}
+
+# Start the RTL checks beside the flow
+signoff run signoff/pseq.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function \
+    > build/ci_function.log 2>&1 &
+function_pid=$!
+
+# Take the design through global placement
+step "synthesis to global placement" make gplace NUM_CORES=8
+step "floorplan and scan targets" make check PLACED=gplace
+step "signoff early" make early PLACED=gplace
+
+# Collect the RTL checks
+wait_function() {
+    wait "$function_pid"
+    local status=$?
+    cat build/ci_function.log
+    return $status
+}
+step "signoff lock, design, bench, mutants" wait_function
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -13,8 +13,8 @@ module frame_rf (
   output logic [23:0] issue1_offset,
   output logic [23:0] issue1_frequency,
 
-  // Phase update read and write port
-  input  logic [3:0]  update_index,
+  // Phase update read and write port, one-hot entry select
+  input  logic [15:0] update_select,
   output logic [23:0] update_offset,
   input  logic        update_we,
   input  logic [23:0] update_wdata,
@@ -39,7 +39,7 @@ module frame_rf (
 
   // Entries
   for (genvar e = 0; e < 16; e++) begin : gen_entry
-    assign update_hit[e] = update_we & (update_index == 4'(e));
+    assign update_hit[e] = update_select[e];
     assign ring_hit[e] = ring_write_done & (ring_index == 4'(e));
 
     clock_gate u_gate_offset (
@@ -88,7 +88,18 @@ module frame_rf (
   assign issue0_frequency = frequency[issue0_index];
   assign issue1_offset = offset[issue1_index];
   assign issue1_frequency = frequency[issue1_index];
-  assign update_offset = offset[update_index];
+
+  // The update read is an AND-OR on the one-hot select, the first step of the read, add and
+  // write path
+  always_comb begin
+    update_offset = 24'd0;
+    for (int e = 0; e < 16; e++) begin
+      if (update_select[e]) begin
+        update_offset = update_offset | offset[e];
+      end
+    end
+  end
+
   assign ring_rdata = {frequency[ring_index], offset[ring_index]};
 
 endmodule

@@ -12,8 +12,8 @@ module phase_update (
   output logic [7:0]       full,
   output logic [15:0]      pending,
 
-  // Frame file port
-  output logic [3:0]       rf_index,
+  // Frame file port, one-hot entry select
+  output logic [15:0]      rf_select,
   input  logic [23:0]      rf_offset,
   output logic             rf_we,
   output logic [23:0]      rf_wdata,
@@ -24,41 +24,61 @@ module phase_update (
   output logic [23:0]      written_offset
 );
 
-  logic [7:0]       slot_valid;
-  logic [3:0]       slot_frame [8];
-  logic [23:0]      slot_step [8];
-  logic [7:0]       older [8];
-  logic [7:0]       slot_clk;
+  logic [15:0]      place_valid;
+  logic [3:0]       place_frame [16];
+  logic [23:0]      place_step [16];
+  logic [3:0]       place_rank [16];
+  logic [15:0]      place_hot [16];
+  logic [15:0]      place_clk;
+  logic [4:0]       queued;
 
-  logic [7:0]       pick;
-  logic             slot_any;
+  logic [15:0]      release_hot [8];
+  logic [3:0]       release_ahead [8];
+  logic [3:0]       release_count;
+
+  logic [15:0]      pick;
+  logic [15:0]      remain;
+  logic             place_any;
   logic [7:0]       direct;
-  logic [7:0]       enter;
-  logic [7:0]       remain;
+  logic [15:0]      load;
+  logic [15:0]      enter;
 
   logic             next_valid;
-  logic [3:0]       next_frame;
+  logic [15:0]      next_hot;
   logic [23:0]      next_step;
+  logic [15:0]      next_pending;
 
   logic             execute_valid;
+  logic [15:0]      execute_hot;
   logic [3:0]       execute_frame;
   logic [23:0]      execute_step;
   logic             execute_clk;
   logic             written_clk;
 
-  // Oldest waiting update
-  assign slot_any = |slot_valid;
-
+  // Decoded frames
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      pick[i] = slot_valid[i] & ~|(slot_valid & older[i]);
+    for (int i = 0; i < 16; i++) begin
+      place_hot[i] = 16'd1 << place_frame[i];
+    end
+    for (int c = 0; c < 8; c++) begin
+      release_hot[c] = 16'd1 << release_frame[c];
     end
   end
+
+  // Rank 0 is the oldest waiting update, which executes next
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      pick[i] = place_valid[i] & (place_rank[i] == 4'd0);
+      remain[i] = place_valid[i] & (place_rank[i] != 4'd0);
+    end
+  end
+
+  assign place_any = queued != 5'd0;
 
   // With no update waiting, the lowest released update goes straight to execution
   always_comb begin
     direct = 8'd0;
-    if (!slot_any) begin
+    if (!place_any) begin
       for (int c = 7; c >= 0; c--) begin
         if (release_valid[c]) begin
           direct = 8'd1 << c;
@@ -67,80 +87,124 @@ module phase_update (
     end
   end
 
-  assign enter = release_valid & ~direct;
-  assign remain = slot_valid & ~pick;
-  assign full = remain;
-
+  // Places 2c and 2c+1 of channel c. A released update loads its free place even when it goes
+  // straight to execution, which keeps the priority select off the place clock gates. Only the
+  // valid bit leaves that update out.
   always_comb begin
-    next_valid = slot_any | (|release_valid);
-    next_frame = 4'd0;
-    next_step = 24'd0;
     for (int c = 0; c < 8; c++) begin
-      if (pick[c]) begin
-        next_frame = next_frame | slot_frame[c];
-        next_step = next_step | slot_step[c];
+      load[2 * c] = release_valid[c] & ~remain[2 * c];
+      load[2 * c + 1] = release_valid[c] & remain[2 * c];
+      enter[2 * c] = load[2 * c] & ~direct[c];
+      enter[2 * c + 1] = load[2 * c + 1];
+      full[c] = remain[2 * c] & remain[2 * c + 1];
+    end
+  end
+
+  // Updates ahead of each released one, the waiting ones and those of lower channels, less the
+  // one that executes next
+  always_comb begin
+    release_count = 4'd0;
+    for (int c = 0; c < 8; c++) begin
+      release_ahead[c] = 4'(queued) + release_count - 4'd1;
+      release_count = release_count + 4'(release_valid[c]);
+    end
+  end
+
+  // Next update to execute
+  always_comb begin
+    next_valid = place_any | (|release_valid);
+    next_hot = 16'd0;
+    next_step = 24'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (pick[i]) begin
+        next_hot = next_hot | place_hot[i];
+        next_step = next_step | place_step[i];
       end
+    end
+    for (int c = 0; c < 8; c++) begin
       if (direct[c]) begin
-        next_frame = next_frame | release_frame[c];
+        next_hot = next_hot | release_hot[c];
         next_step = next_step | release_step[c];
       end
     end
   end
 
-  // Waiting updates, one slot a channel
+  // Waiting updates and their count
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid <= 8'd0;
+      place_valid <= 16'd0;
+      queued <= 5'd0;
     end else begin
-      slot_valid <= remain | enter;
+      place_valid <= remain | enter;
+      if (place_any || release_count != 4'd0) begin
+        queued <= queued + 5'(release_count) - 5'd1;
+      end
     end
   end
 
-  for (genvar c = 0; c < 8; c++) begin : gen_slot
-    clock_gate u_gate_slot (
+  for (genvar i = 0; i < 16; i++) begin : gen_place
+    clock_gate u_gate_place (
       .clk     (clk),
-      .en      (enter[c]),
+      .en      (load[i]),
       .test_en (scan_en),
-      .gclk    (slot_clk[c])
+      .gclk    (place_clk[i])
     );
 
     logic [3:0]  frame_value;
     logic [23:0] step_value;
 
-    always_ff @(posedge slot_clk[c]) begin
-      frame_value <= release_frame[c];
-      step_value <= release_step[c];
+    always_ff @(posedge place_clk[i]) begin
+      frame_value <= release_frame[i / 2];
+      step_value <= release_step[i / 2];
     end
 
-    assign slot_frame[c] = frame_value;
-    assign slot_step[c] = step_value;
+    assign place_frame[i] = frame_value;
+    assign place_step[i] = step_value;
+
+    // Each cycle with a waiting update executes one, so every rank that stays drops by one
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        place_rank[i] <= 4'd0;
+      end else if (load[i]) begin
+        place_rank[i] <= release_ahead[i / 2];
+      end else if (remain[i]) begin
+        place_rank[i] <= place_rank[i] - 4'd1;
+      end
+    end
   end
 
-  // Age order, where older[i][j] means slot j goes before slot i
+  // Pending frames, released in an earlier cycle and not yet written
+  always_comb begin
+    next_pending = 16'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (place_valid[i]) begin
+        next_pending = next_pending | place_hot[i];
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (release_valid[c]) begin
+        next_pending = next_pending | release_hot[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < 8; i++) begin
-        older[i] <= 8'd0;
-      end
+      pending <= 16'd0;
     end else begin
-      for (int i = 0; i < 8; i++) begin
-        for (int j = 0; j < 8; j++) begin
-          if (enter[i]) begin
-            older[i][j] <= remain[j] | (enter[j] & (j < i));
-          end else if (enter[j]) begin
-            older[i][j] <= 1'b0;
-          end
-        end
-      end
+      pending <= next_pending;
     end
   end
 
-  // Execute register
+  // Execute register. The entry select is a flop output, so the frame file write enables and
+  // its read select come straight from flops.
   always_ff @(posedge clk) begin
     if (rst) begin
       execute_valid <= 1'b0;
+      execute_hot <= 16'd0;
     end else begin
       execute_valid <= next_valid;
+      execute_hot <= next_hot;
     end
   end
 
@@ -152,29 +216,24 @@ module phase_update (
   );
 
   always_ff @(posedge execute_clk) begin
-    execute_frame <= next_frame;
     execute_step <= next_step;
   end
 
-  // Pending frames
-  always_comb begin
-    pending = 16'd0;
-    if (execute_valid) begin
-      pending[execute_frame] = 1'b1;
-    end
-    for (int c = 0; c < 8; c++) begin
-      if (slot_valid[c]) begin
-        pending[slot_frame[c]] = 1'b1;
-      end
-    end
-  end
-
   // Read, add and write back in one cycle
-  assign rf_index = execute_frame;
+  assign rf_select = execute_hot;
   assign rf_we = execute_valid;
   assign rf_wdata = rf_offset + execute_step;
 
   // Written offset for the candidates
+  always_comb begin
+    execute_frame = 4'd0;
+    for (int e = 0; e < 16; e++) begin
+      if (execute_hot[e]) begin
+        execute_frame = 4'(e);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       written_valid <= 1'b0;

@@ -1,16 +1,18 @@
 // Measurement-conditioned pulse sequencer
 
 module pseq #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         ring_clk,
   input  logic         ring_rst_n,
 
-  // West, down-converter
+  // West, down-converter. The pins of lanes that are not built stay unread.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [191:0] ddc_sample,
   input  logic [7:0]   ddc_strobe,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // East, upconverter
   output logic [511:0] duc_sample,
@@ -66,7 +68,7 @@ module pseq #(
 
   // Timer
   logic [47:0]         timer;
-  logic [27:0]         timer_next;
+  logic [27:0]         timer_ahead;
   logic [47:0]         preset;
   logic                sync_accepted;
   logic                run;
@@ -77,13 +79,18 @@ module pseq #(
 
   // Readout
   logic [7:0]          lane_strobe;
-  logic [7:0]          lane_accept;
-  logic [7:0]          lane_sample;
   logic [1:0]          sample_first;
   logic [1:0]          sample_last;
   logic [1:0]          weight_load;
+
+  // Controls of lanes that are not built stay unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]          lane_accept;
+  logic [7:0]          lane_sample;
   logic [7:0]          threshold_we;
   logic [7:0]          missed_clear;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   logic [7:0][39:0]    threshold;
   logic [7:0][39:0]    sum;
   logic [7:0]          result;
@@ -169,7 +176,7 @@ module pseq #(
   logic [1:0][23:0]    load_offset;
   logic [1:0][23:0]    load_frequency;
   logic [1:0][23:0]    load_product;
-  logic [3:0]          update_index;
+  logic [15:0]         update_select;
   logic [23:0]         update_offset;
   logic                update_we;
   logic [23:0]         update_wdata;
@@ -341,13 +348,17 @@ module pseq #(
     .preset        (preset),
     .ignored       (sync_ignored),
     .timer         (timer),
-    .timer_next    (timer_next),
+    .timer_ahead   (timer_ahead),
     .sync_accepted (sync_accepted),
     .run           (run)
   );
 
-  // Readout lanes
-  for (genvar k = 0; k < NUM_LANES; k++) begin : gen_lane
+  // Readout lanes, the first NUM_LANES / 2 of each feedline
+  localparam int LANES_PER_FEEDLINE = NUM_LANES / 2;
+  localparam int LANES_SKIPPED = 4 - LANES_PER_FEEDLINE;
+
+  // Step from the last built lane of feedline 0 to lane 4
+  for (genvar k = 0; k < 8; k = (k % 4 == LANES_PER_FEEDLINE - 1) ? k + 1 + LANES_SKIPPED : k + 1) begin : gen_lane
     ro_lane u_lane (
       .clk          (core_clk),
       .rst          (rst),
@@ -373,28 +384,27 @@ module pseq #(
   end
 
   // Lanes that are not built read as zero and never become fresh
-  for (genvar k = NUM_LANES; k < 8; k++) begin : gen_absent
-    assign lane_strobe[k] = 1'b0;
-    assign threshold[k] = 40'd0;
-    assign sum[k] = 40'd0;
-    assign result[k] = 1'b0;
-    assign fresh[k] = 1'b0;
-    assign missed[k] = 1'b0;
+  for (genvar k = 0; k < 8; k++) begin : gen_absent
+    if (k % 4 >= LANES_PER_FEEDLINE) begin : gen_zero
+      assign lane_strobe[k] = 1'b0;
+      assign threshold[k] = 40'd0;
+      assign sum[k] = 40'd0;
+      assign result[k] = 1'b0;
+      assign fresh[k] = 1'b0;
+      assign missed[k] = 1'b0;
+    end
   end
 
   assign nbr_result_out = result;
 
   // Window controls and weight stores
-  localparam int BUILT0 = (NUM_LANES > 4) ? 4 : NUM_LANES;
-  localparam int BUILT1 = (NUM_LANES > 4) ? NUM_LANES - 4 : 0;
-
   for (genvar c = 0; c < 8; c++) begin : gen_acquire
     assign acquire_req_line[0][c] = acquire_req[c] & ~acquire_payload[c][0];
     assign acquire_req_line[1][c] = acquire_req[c] & acquire_payload[c][0];
   end
 
   ro_window #(
-    .BUILT_LANES (BUILT0)
+    .BUILT_LANES (LANES_PER_FEEDLINE)
   ) u_window0 (
     .clk          (core_clk),
     .rst          (rst),
@@ -425,7 +435,7 @@ module pseq #(
   );
 
   ro_window #(
-    .BUILT_LANES (BUILT1)
+    .BUILT_LANES (LANES_PER_FEEDLINE)
   ) u_window1 (
     .clk          (core_clk),
     .rst          (rst),
@@ -476,13 +486,11 @@ module pseq #(
   );
 
   // Result router
-  res_router #(
-    .NUM_LANES (NUM_LANES)
-  ) u_router (
+  res_router u_router (
     .clk           (core_clk),
     .rst           (rst),
-    .lane_result   (result[NUM_LANES-1:0]),
-    .lane_fresh    (fresh[NUM_LANES-1:0]),
+    .lane_result   (result),
+    .lane_fresh    (fresh),
     .nbr_result_in (nbr_result_in),
     .sel_we        (select_we),
     .sel_wdata     (acc_wdata[3:0]),
@@ -502,7 +510,7 @@ module pseq #(
       .rst             (rst),
       .scan_en         (scan_en),
       .timer           (timer[27:0]),
-      .timer_next      (timer_next),
+      .timer_ahead     (timer_ahead),
       .preset          (preset[27:0]),
       .sync_accepted   (sync_accepted),
       .run             (run),
@@ -646,7 +654,7 @@ module pseq #(
     .issue1_index     (issue_index[1]),
     .issue1_offset    (issue_offset[1]),
     .issue1_frequency (issue_frequency[1]),
-    .update_index     (update_index),
+    .update_select    (update_select),
     .update_offset    (update_offset),
     .update_we        (update_we),
     .update_wdata     (update_wdata),
@@ -718,7 +726,7 @@ module pseq #(
     .release_step   (update_step),
     .full           (update_full),
     .pending        (pending),
-    .rf_index       (update_index),
+    .rf_select      (update_select),
     .rf_offset      (update_offset),
     .rf_we          (update_we),
     .rf_wdata       (update_wdata),

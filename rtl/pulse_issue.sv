@@ -36,8 +36,8 @@ module pulse_issue (
   output logic [23:0]      load_product
 );
 
-  // Three edges from the issue cycle to the candidate load, and five cycles from release to the
-  // first output cycle, so the issue cycle computes for its own timer value plus eight.
+  // Three edges from the frame read to the candidate load, and five cycles from release to the
+  // first output cycle, so the read cycle computes for its own timer value plus eight.
   localparam logic [23:0] LEAD = 24'd8;
 
   logic [7:0]      busy;
@@ -50,6 +50,13 @@ module pulse_issue (
   logic            issue_slot;
   logic [3:0]      issue_frame;
   logic            issue_kill;
+  logic            read_kill;
+
+  logic            grant_valid;
+  logic [1:0]      grant_channel;
+  logic            grant_slot;
+  logic [3:0]      grant_frame;
+  logic            grant_clk;
 
   logic            stage1_valid;
   logic [1:0]      stage1_channel;
@@ -76,7 +83,8 @@ module pulse_issue (
   // Candidates already in the pipeline, indexed by channel and slot
   for (genvar c = 0; c < 4; c++) begin : gen_candidate
     for (genvar s = 0; s < 2; s++) begin : gen_slot
-      assign busy[2 * c + s] = (stage1_valid & (stage1_channel == 2'(c)) & (stage1_slot == 1'(s)))
+      assign busy[2 * c + s] = (grant_valid & (grant_channel == 2'(c)) & (grant_slot == 1'(s)))
+                             | (stage1_valid & (stage1_channel == 2'(c)) & (stage1_slot == 1'(s)))
                              | (stage2_valid & (stage2_channel == 2'(c)) & (stage2_slot == 1'(s)));
     end
 
@@ -100,7 +108,6 @@ module pulse_issue (
   assign issue_front = front[issue_channel];
   assign issue_slot = want[{issue_channel, issue_front}] ? issue_front : ~issue_front;
   assign issue_frame = frame[{issue_channel, issue_slot} * 4 +: 4];
-  assign rf_index = issue_frame;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -111,38 +118,66 @@ module pulse_issue (
   end
 
   // Kill work whose slot is freed, whose frame the ring rewrites, or whose time base a sync
-  // replaces. A new issue already reads the new timer in the sync cycle, so the sync spares it.
-  assign issue_kill = free[{issue_channel, issue_slot}]
-                    | (ring_valid & (ring_frame == issue_frame));
+  // replaces. A read already takes the new timer in the sync cycle, so the sync spares it, and
+  // the grant has read nothing yet.
+  assign issue_kill = free[{issue_channel, issue_slot}];
+
+  assign read_kill = free[{grant_channel, grant_slot}]
+                   | (ring_valid & (ring_frame == grant_frame));
 
   assign stage1_kill = sync_accepted
                      | free[{stage1_channel, stage1_slot}]
                      | (ring_valid & (ring_frame == stage1_frame));
 
+  // A slot freed in the load cycle drops the load itself, so the release decision stays off
+  // the load path
   assign stage2_kill = sync_accepted
-                     | free[{stage2_channel, stage2_slot}]
                      | (ring_valid & (ring_frame == stage2_frame));
+
+  // Grant register, so the frame read starts from flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_valid <= 1'b0;
+    end else begin
+      grant_valid <= issue_valid & ~issue_kill;
+    end
+  end
+
+  clock_gate u_gate_grant (
+    .clk     (clk),
+    .en      (issue_valid),
+    .test_en (scan_en),
+    .gclk    (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    grant_channel <= issue_channel;
+    grant_slot <= issue_slot;
+    grant_frame <= issue_frame;
+  end
+
+  assign rf_index = grant_frame;
 
   // Stage 1, frame read
   always_ff @(posedge clk) begin
     if (rst) begin
       stage1_valid <= 1'b0;
     end else begin
-      stage1_valid <= issue_valid & ~issue_kill;
+      stage1_valid <= grant_valid & ~read_kill;
     end
   end
 
   clock_gate u_gate_stage1 (
     .clk     (clk),
-    .en      (issue_valid),
+    .en      (grant_valid),
     .test_en (scan_en),
     .gclk    (stage1_clk)
   );
 
   always_ff @(posedge stage1_clk) begin
-    stage1_channel <= issue_channel;
-    stage1_slot <= issue_slot;
-    stage1_frame <= issue_frame;
+    stage1_channel <= grant_channel;
+    stage1_slot <= grant_slot;
+    stage1_frame <= grant_frame;
     stage1_offset <= rf_offset;
     stage1_frequency <= rf_frequency;
     stage1_time <= timer + LEAD;

@@ -1,7 +1,7 @@
 // Core register bus
 
 module reg_bus #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 4
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -83,8 +83,12 @@ module reg_bus #(
 
   localparam logic [31:0] IDENTIFIER = 32'h5053_4551;
 
+  // Lanes built on each feedline, the first NUM_LANES / 2 of its four
+  localparam logic [3:0] BUILT = 4'((1 << (NUM_LANES / 2)) - 1);
+
   typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     RESPOND,
     PUSH,
     FRAME,
@@ -95,7 +99,8 @@ module reg_bus #(
   state_t      state;
   logic        error_held;
 
-  // Address decode
+  // Address decode, registered in the cycle of acc_valid
+  logic        address_clk;
   logic        hit_id;
   logic        hit_timer;
   logic        hit_preset;
@@ -119,16 +124,17 @@ module reg_bus #(
   logic [1:0]  env_index;
   logic        weight_index;
   logic        table_index;
-  logic [2:0]  store;
+  logic [5:0]  store_hot;
 
   // Access steps
   logic        start;
   logic        start_write;
   logic        refuse;
+  logic        lane_built;
+  logic        source_built;
   logic        queue_full;
   logic        store_busy;
   logic        store_grant;
-  logic [5:0]  store_hot;
 
   // Holding registers for posted store writes, envelope stores 0 to 3 then weight stores
   logic [5:0]  hold_valid;
@@ -172,26 +178,42 @@ module reg_bus #(
     assign table_list[f] = table_rdata[f];
   end
 
-  assign index = acc_addr[2:0];
-  assign index_hot = 8'd1 << index;
-  assign env_index = acc_addr[9:8];
-  assign weight_index = acc_addr[8];
-  assign table_index = hit_push ? index[2] : acc_addr[8];
+  // Decode the held address one cycle ahead, so the access steps and the read select start
+  // from flops
+  clock_gate u_gate_address (
+    .clk     (clk),
+    .en      (acc_valid),
+    .test_en (scan_en),
+    .gclk    (address_clk)
+  );
 
-  assign hit_id = acc_addr == 16'h0000;
-  assign hit_timer = acc_addr == 16'h0001;
-  assign hit_preset = acc_addr == 16'h0002;
-  assign hit_status = acc_addr == 16'h0003;
-  assign hit_refused = acc_addr == 16'h0004;
-  assign hit_threshold = acc_addr[15:3] == 13'h0002;
-  assign hit_sum = acc_addr[15:3] == 13'h0003;
-  assign hit_select = acc_addr[15:3] == 13'h0004;
-  assign hit_push = acc_addr[15:3] == 13'h0005;
-  assign hit_channel = acc_addr[15:3] == 13'h0006;
-  assign hit_frame = acc_addr[15:4] == 12'h004;
-  assign hit_env = acc_addr[15:10] == 6'b000100;
-  assign hit_weight = acc_addr[15:9] == 7'b0001010;
-  assign hit_table = acc_addr[15:9] == 7'b0001011;
+  always_ff @(posedge address_clk) begin
+    index <= acc_addr[2:0];
+    index_hot <= 8'd1 << acc_addr[2:0];
+    env_index <= acc_addr[9:8];
+    weight_index <= acc_addr[8];
+    table_index <= (acc_addr[15:3] == 13'h0005) ? acc_addr[2] : acc_addr[8];
+    hit_id <= acc_addr == 16'h0000;
+    hit_timer <= acc_addr == 16'h0001;
+    hit_preset <= acc_addr == 16'h0002;
+    hit_status <= acc_addr == 16'h0003;
+    hit_refused <= acc_addr == 16'h0004;
+    hit_threshold <= acc_addr[15:3] == 13'h0002;
+    hit_sum <= acc_addr[15:3] == 13'h0003;
+    hit_select <= acc_addr[15:3] == 13'h0004;
+    hit_push <= acc_addr[15:3] == 13'h0005;
+    hit_channel <= acc_addr[15:3] == 13'h0006;
+    hit_frame <= acc_addr[15:4] == 12'h004;
+    hit_env <= acc_addr[15:10] == 6'b000100;
+    hit_weight <= acc_addr[15:9] == 7'b0001010;
+    hit_table <= acc_addr[15:9] == 7'b0001011;
+    if (acc_addr[15:10] == 6'b000100) begin
+      store_hot <= 6'd1 << acc_addr[9:8];
+    end else begin
+      store_hot <= 6'd16 << acc_addr[8];
+    end
+  end
+
   assign hit_store = hit_env | hit_weight;
 
   assign mapped = hit_id | hit_timer | hit_preset | hit_status | hit_refused | hit_threshold
@@ -199,18 +221,26 @@ module reg_bus #(
   assign read_only = hit_id | hit_timer | hit_refused | hit_table;
   assign write_only = hit_push;
 
-  // Store of a store access
-  assign store = hit_env ? {1'b0, env_index} : {2'b10, weight_index};
-  assign store_hot = 6'd1 << store;
+  // A posted write waits in the store of this access
   assign store_busy = |(hold_valid & store_hot);
 
-  // First cycle of an access
-  assign start = acc_valid & (state == IDLE) & ~acc_abort;
+  // First cycle of an access after its decode
+  assign start = (state == DECODE) & ~acc_abort;
   assign start_write = start & acc_write;
   assign queue_full = channel_list[index][6];
 
+  // Thresholds and router sources of lanes that are not built are refused
+  assign lane_built = BUILT[index[1:0]];
+  assign source_built = acc_wdata[3] | BUILT[acc_wdata[1:0]];
+
   always_comb begin
     refuse = ~mapped;
+    if (acc_write && hit_threshold && !lane_built) begin
+      refuse = 1'b1;
+    end
+    if (acc_write && hit_select && !source_built) begin
+      refuse = 1'b1;
+    end
     if (acc_write && read_only) begin
       refuse = 1'b1;
     end
@@ -225,15 +255,15 @@ module reg_bus #(
     end
   end
 
-  // Register writes take effect at the end of the first cycle
+  // Register writes take effect at the end of the decode cycle
   assign preset_we = start_write & hit_preset;
   assign ignored_clear = start_write & hit_status & acc_wdata[1];
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      threshold_we[k] = start_write & hit_threshold & index_hot[k] & (k < NUM_LANES);
+      threshold_we[k] = start_write & hit_threshold & index_hot[k] & lane_built;
       missed_clear[k] = start_write & hit_sum & index_hot[k] & acc_wdata[42];
-      select_we[k] = start_write & hit_select & index_hot[k];
+      select_we[k] = start_write & hit_select & index_hot[k] & source_built;
       late_clear[k] = start_write & hit_channel & index_hot[k] & acc_wdata[8];
       bad_clear[k] = start_write & hit_channel & index_hot[k] & acc_wdata[10];
     end
@@ -252,18 +282,21 @@ module reg_bus #(
       case (state)
         IDLE: begin
           if (acc_valid) begin
-            error_held <= refuse;
-            if (refuse) begin
-              state <= RESPOND;
-            end else if (acc_write && hit_push) begin
-              state <= PUSH;
-            end else if (acc_write && hit_frame) begin
-              state <= FRAME;
-            end else if (!acc_write && (hit_store || hit_table)) begin
-              state <= STORE_READ;
-            end else begin
-              state <= RESPOND;
-            end
+            state <= DECODE;
+          end
+        end
+        DECODE: begin
+          error_held <= refuse;
+          if (refuse) begin
+            state <= RESPOND;
+          end else if (acc_write && hit_push) begin
+            state <= PUSH;
+          end else if (acc_write && hit_frame) begin
+            state <= FRAME;
+          end else if (!acc_write && (hit_store || hit_table)) begin
+            state <= STORE_READ;
+          end else begin
+            state <= RESPOND;
           end
         end
         PUSH: begin
@@ -277,7 +310,8 @@ module reg_bus #(
           end
         end
         STORE_READ: begin
-          if (hit_table ? table_grant[table_index] : store_grant) begin
+          // A grant while the store is busy belongs to the posted write ahead of this read
+          if (hit_table ? table_grant[table_index] : (store_grant & ~store_busy)) begin
             state <= STORE_DATA;
           end
         end

@@ -255,15 +255,20 @@ module ring_node (
     req_write <= in_data[10];
   end
 
+  // Clear the address at the header, for a request that ends without one
   clock_gate u_gate_address (
     .clk     (clk),
-    .en      (collect_flit && flit_count == 4'd1),
+    .en      (take | (collect_flit && flit_count == 4'd1)),
     .test_en (scan_en),
     .gclk    (gclk_address)
   );
 
   always_ff @(posedge gclk_address) begin
-    req_addr <= in_data;
+    if (take) begin
+      req_addr <= 16'd0;
+    end else begin
+      req_addr <= in_data;
+    end
   end
 
   // Data slices, written by the request and then by the read data

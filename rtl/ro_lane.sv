@@ -65,7 +65,11 @@ module ro_lane (
   logic               window_tag;
   logic signed [39:0] accumulator;
   logic signed [39:0] accumulator_base;
-  logic signed [39:0] addend;
+  logic [28:0]        low_sum;
+  logic [11:0]        high_base;
+  logic [11:0]        high_up;
+  logic [11:0]        high_down;
+  logic [11:0]        high_next;
 
   logic               multiply_active;
   logic               gclk_held;
@@ -176,8 +180,13 @@ module ro_lane (
 
   assign product_next = (28'(part_high) <<< 8) + 28'(part_low);
 
+  // Invert a product to be subtracted here, so the accumulate only adds it and a carry in
   always_ff @(posedge gclk_stage2) begin
-    product <= product_next;
+    if (stage1_subtract) begin
+      product <= ~product_next;
+    end else begin
+      product <= product_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -198,7 +207,22 @@ module ro_lane (
 
   // Accumulate, adding sI*wI and subtracting sQ*wQ
   assign accumulator_base = stage2_clear ? 40'sd0 : accumulator;
-  assign addend = stage2_subtract ? ~40'(product) : 40'(product);
+  assign low_sum = {1'b0, accumulator_base[27:0]} + {1'b0, product} + 29'(stage2_subtract);
+
+  // The high part adds the product's sign extension and the low carry, so it moves by at most
+  // one. Both neighbours are formed beside the low add, which leaves a 28-bit add and a select
+  // in the accumulate cycle.
+  assign high_base = accumulator_base[39:28];
+  assign high_up = high_base + 12'd1;
+  assign high_down = high_base - 12'd1;
+
+  always_comb begin
+    case ({product[27], low_sum[28]})
+      2'b01: high_next = high_up;
+      2'b10: high_next = high_down;
+      default: high_next = high_base;
+    endcase
+  end
 
   clock_gate u_gate_accumulator (
     .clk     (clk),
@@ -208,7 +232,7 @@ module ro_lane (
   );
 
   always_ff @(posedge gclk_accumulator) begin
-    accumulator <= accumulator_base + addend + 40'(stage2_subtract);
+    accumulator <= {high_next, low_sum[27:0]};
   end
 
   always_ff @(posedge clk) begin

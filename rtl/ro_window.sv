@@ -58,6 +58,8 @@ module ro_window #(
   logic [7:0]  request_first;
   logic        grant_valid;
   logic [20:0] granted;
+  logic [7:0]  granted_next_addr;
+  logic [7:0]  payload_next_addr [8];
   logic [3:0]  granted_mask;
   logic [3:0]  granted_lowest;
   logic        granted_start;
@@ -78,10 +80,17 @@ module ro_window #(
   assign grant_valid = accept_ok & (|acq_req);
   assign acq_grant = accept_ok ? request_first : 8'd0;
 
+  // Each channel's second weight address is formed ahead of the select
+  for (genvar channel = 0; channel < 8; channel++) begin : gen_next_addr
+    assign payload_next_addr[channel] = acq_payload[channel][20:13] + 8'd1;
+  end
+
   always_comb begin
     granted = 21'd0;
+    granted_next_addr = 8'd0;
     for (int channel = 0; channel < 8; channel++) begin
       granted = granted | (acq_payload[channel] & {21{request_first[channel]}});
+      granted_next_addr = granted_next_addr | (payload_next_addr[channel] & {8{request_first[channel]}});
     end
   end
 
@@ -134,7 +143,7 @@ module ro_window #(
 
   always_ff @(posedge clk) begin
     if (grant_valid) begin
-      next_addr <= granted[20:13] + 8'd1;
+      next_addr <= granted_next_addr;
     end else if (prefetch) begin
       next_addr <= next_addr + 8'd1;
     end

@@ -1,7 +1,7 @@
 // Timed queue of one drive channel
 
 module seq_channel #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 4
 ) (
   input  logic            clk,
   input  logic            rst,
@@ -9,7 +9,7 @@ module seq_channel #(
 
   // Timer
   input  logic [27:0]     timer,
-  input  logic [27:0]     timer_next,
+  input  logic [27:0]     timer_ahead,
   input  logic [27:0]     preset,
   input  logic            sync_accepted,
   input  logic            run,
@@ -82,11 +82,8 @@ module seq_channel #(
   localparam logic [2:0] OP_UPDATE = 3'd4;
   localparam logic [2:0] OP_ACQUIRE = 3'd5;
 
-  // Lanes built on each feedline
-  localparam int LANES_LOW = (NUM_LANES < 4) ? NUM_LANES : 4;
-  localparam int LANES_HIGH = (NUM_LANES > 4) ? NUM_LANES - 4 : 0;
-  localparam logic [3:0] BUILT0 = 4'((1 << LANES_LOW) - 1);
-  localparam logic [3:0] BUILT1 = 4'((1 << LANES_HIGH) - 1);
+  // Lanes built on each feedline, the first NUM_LANES / 2 of its four
+  localparam logic [3:0] BUILT = 4'((1 << (NUM_LANES / 2)) - 1);
 
   // Head slots
   logic [1:0]       slot_valid;
@@ -98,6 +95,7 @@ module seq_channel #(
   logic [27:0]      time_next [2];
   logic [27:0]      count_distance [2];
   logic [27:0]      preset_distance [2];
+  logic [1:0]       preset_due_ahead;
 
   // Candidates
   logic [1:0]       prepared;
@@ -127,6 +125,7 @@ module seq_channel #(
   logic             choose_second;
   logic             chosen;
   logic             gap_ok;
+  logic             start_ok;
   logic             pulse_ok;
   logic             conditional;
   logic [3:0]       acquire_lanes;
@@ -139,6 +138,8 @@ module seq_channel #(
   logic             release_pulse;
   logic             release_update;
   logic             release_acquire;
+  logic             acquire_count;
+  logic             acquire_preset;
   logic             release_wait;
   logic             release_now;
   logic             discard;
@@ -180,11 +181,14 @@ module seq_channel #(
   // Gap rule, the next pulse starts right after the last output cycle
   assign gap_ok = play_count < 10'd6;
 
+  // Waits of every pulse and pair
+  assign start_ok = gap_ok & ~blocked[front] & ~sync_accepted;
+
   // A pair waits for pending updates of both its frames
-  assign pulse_ok = gap_ok & prepared[chosen] & ~blocked[front] & ~(paired & blocked[second]) & ~sync_accepted;
+  assign pulse_ok = start_ok & prepared[chosen] & ~(paired & blocked[second]);
 
   assign conditional = front_word[28];
-  assign acquire_lanes = front_word[4:1] & (front_word[0] ? BUILT1 : BUILT0);
+  assign acquire_lanes = front_word[4:1] & BUILT;
 
   // Release decision, one term for each kind of command
   assign is_pulse = opcode == OP_PULSE;
@@ -194,7 +198,7 @@ module seq_channel #(
   assign is_wait = ~is_pulse & ~is_pair & ~is_update & ~is_acquire & (opcode != OP_PAIR_SECOND);
   assign pair_empty = is_pair & result & ~paired;
 
-  assign release_pulse = front_valid & due & ((is_pulse & pulse_ok) | (is_pair & second_valid & fresh & (pulse_ok | pair_empty)));
+  assign release_pulse = front_valid & due & ((is_pulse & pulse_ok) | (is_pair & second_valid & fresh & (pulse_ok | (pair_empty & start_ok))));
   assign release_update = front_valid & due & is_update & (~conditional | fresh) & (~update_full | (conditional & ~result));
   assign release_acquire = front_valid & is_acquire & acquire_grant;
   assign release_wait = front_valid & due & is_wait;
@@ -202,9 +206,12 @@ module seq_channel #(
 
   assign play = release_pulse & ~pair_empty;
   assign update_release = release_update & (~conditional | result);
-  assign acquire_req = front_valid & due & is_acquire;
+  // The sync select comes last, so the window's grant path starts nearly at flops
+  assign acquire_count = front_valid & is_acquire & run & due_count[front];
+  assign acquire_preset = front_valid & is_acquire & due_preset[front];
+  assign acquire_req = sync_accepted ? acquire_preset : acquire_count;
   assign bad_set = (release_pulse & pair_empty)
-                 | (release_acquire & (acquire_lanes == 4'd0))
+                 | (release_acquire & ((acquire_lanes == 4'd0) | (|(front_word[4:1] & ~BUILT))))
                  | (release_wait & (opcode != OP_WAIT));
 
   // An opcode 3 word without its first word leaves as soon as it is at the front
@@ -289,28 +296,33 @@ module seq_channel #(
     assign time_next[s] = fill_to[s] ? fill_word[60:33] : word[s][60:33];
 
     // Due when the timer has reached the time, modulo 2^28 over half the range
-    assign count_distance[s] = timer_next - time_next[s];
+    assign count_distance[s] = timer_ahead - time_next[s];
     assign preset_distance[s] = preset - time_next[s];
+
+    // In the sync cycle the next timer is the preset plus one. That distance is the preset
+    // distance plus one, due unless it is 2^27 - 1, or due when it is 2^28 - 1.
+    assign preset_due_ahead[s] = ~(preset_distance[s][27] ^ (&preset_distance[s][26:0]));
 
     always_ff @(posedge clk) begin
       if (rst) begin
         due_count[s] <= 1'b0;
         due_preset[s] <= 1'b0;
       end else begin
-        due_count[s] <= ~count_distance[s][27];
+        due_count[s] <= sync_accepted ? preset_due_ahead[s] : ~count_distance[s][27];
         due_preset[s] <= ~preset_distance[s][27];
       end
     end
 
-    // Candidate offset, frequency and product, where product stays frequency x (T + 5)
+    // Candidate offset, frequency and product, where product stays frequency x (T + 5). A load
+    // into a slot that leaves in the same cycle is dropped here, not in the pulse-issue unit.
     always_ff @(posedge clk) begin
       if (rst) begin
         prepared[s] <= 1'b0;
-      end else if (fill_to[s]) begin
+      end else if (fill_to[s] || freed[s]) begin
         prepared[s] <= 1'b0;
       end else if (load_to[s]) begin
         prepared[s] <= 1'b1;
-      end else if (sync_accepted || ring_hit[s] || freed[s]) begin
+      end else if (sync_accepted || ring_hit[s]) begin
         prepared[s] <= 1'b0;
       end
     end

@@ -18,54 +18,53 @@ module seq_timer (
   output logic [47:0] preset,
   output logic        ignored,
 
-  // Timer of this cycle and of the next
+  // Timer of this cycle, and the next cycle's value when no sync is accepted in this one
   output logic [47:0] timer,
-  output logic [27:0] timer_next,
+  output logic [27:0] timer_ahead,
   output logic        sync_accepted,
   output logic        run
 );
 
-  logic        sync_seen;
-  logic        busy_seen;
+  logic        sync_refused;
   logic [47:0] count;
-  logic        run_held;
   logic        preset_clk;
 
-  // The sync pin and the busy state of its cycle are registered together. The cycle after
-  // the sync shows the preset through the select below, so the count register follows one
-  // cycle behind and the pin drives a single flop.
+  // The sync pin and the busy state of its cycle decide at one edge, so acceptance, refusal and
+  // the run bit are flop outputs. Each takes the pin through a single gate.
   always_ff @(posedge clk) begin
     if (rst) begin
-      sync_seen <= 1'b0;
-      busy_seen <= 1'b0;
+      sync_accepted <= 1'b0;
+      sync_refused <= 1'b0;
+      run <= 1'b0;
     end else begin
-      sync_seen <= sync_pin;
-      busy_seen <= busy;
+      sync_accepted <= sync_pin & ~busy;
+      sync_refused <= sync_pin & busy;
+      run <= run | (sync_pin & ~busy);
     end
   end
 
-  assign sync_accepted = sync_seen & ~busy_seen;
-
-  // Timer
+  // Timer, with the sync select after the increments
   assign timer = sync_accepted ? preset : count;
-  assign timer_next = timer[27:0] + 28'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 48'd0;
+    end else if (sync_accepted) begin
+      count <= preset + 48'd1;
     end else begin
-      count <= timer + 48'd1;
+      count <= count + 48'd1;
     end
   end
 
-  // Run bit
-  assign run = run_held | sync_accepted;
-
+  // Count plus one from a register, which keeps the sync select and an increment out of the
+  // channels' due compares
   always_ff @(posedge clk) begin
     if (rst) begin
-      run_held <= 1'b0;
+      timer_ahead <= 28'd1;
+    end else if (sync_accepted) begin
+      timer_ahead <= preset[27:0] + 28'd2;
     end else begin
-      run_held <= run;
+      timer_ahead <= count[27:0] + 28'd2;
     end
   end
 
@@ -73,7 +72,7 @@ module seq_timer (
   always_ff @(posedge clk) begin
     if (rst) begin
       ignored <= 1'b0;
-    end else if (sync_seen && busy_seen) begin
+    end else if (sync_refused) begin
       ignored <= 1'b1;
     end else if (ignored_clear) begin
       ignored <= 1'b0;

@@ -15,10 +15,12 @@ module pseq_tb;
   localparam int ON_TIME_AHEAD = 32;
   localparam int ON_TIME_QUIET = 32;
   localparam int PREPARE_LIMIT = 32;
+  localparam int HEAD_DELAY = 3;
   localparam int NUM_LANES_BUILT = 4;
 
   // Bench sizes
   localparam int EXPECT_DEPTH = 1024;
+  localparam int SAMPLE_HISTORY = 1024;
   localparam int MAX_ERRORS_SHOWN = 40;
 
   logic core_clk;
@@ -590,6 +592,7 @@ module pseq_tb;
   entry_t model_queue [8][$];
   longint model_push_sequence [8];
   longint model_release_of [8][longint];
+  longint model_release_latest [8][longint];
   longint model_pulse_free [8];
   longint model_play_until [8];
   longint model_play_release [8];
@@ -603,6 +606,7 @@ module pseq_tb;
   logic [23:0] model_frequency [16];
   longint model_frame_written [16];
   longint model_frame_updated [16];
+  longint model_frame_updated_now [16];
   update_t model_updates [$];
   longint model_last_sync;
 
@@ -644,6 +648,15 @@ module pseq_tb;
   bit flex_armed [8];
   longint flex_from [8];
   longint flex_to [8];
+
+  // Acquires outside the on-time rule, whose acceptance is taken from the lane results
+  bit acquire_flex_armed [8];
+  longint acquire_flex_from [8];
+  logic [23:0] sample_history [8][SAMPLE_HISTORY];
+  bit strobe_history [8][SAMPLE_HISTORY];
+
+  // A late bit that depends on a release cycle the ports do not show, from this cycle on
+  longint late_unknown_from [8];
 
   bit model_on;
 
@@ -687,6 +700,7 @@ module pseq_tb;
       model_routed_last[c] = -1;
       model_queue[c].delete();
       model_release_of[c].delete();
+      model_release_latest[c].delete();
       model_pulse_free[c] = 0;
       model_play_until[c] = -1;
       model_play_release[c] = -1;
@@ -697,12 +711,15 @@ module pseq_tb;
       feedback_last[c].delete();
       feedback_start[c].delete();
       flex_armed[c] = 1'b0;
+      acquire_flex_armed[c] = 1'b0;
+      late_unknown_from[c] = -1;
     end
     for (int f = 0; f < 16; f++) begin
       model_offset[f] = '0;
       model_frequency[f] = '0;
       model_frame_written[f] = -1000;
       model_frame_updated[f] = -1000;
+      model_frame_updated_now[f] = -1000;
     end
     model_updates.delete();
     model_last_sync = -1000;
@@ -776,8 +793,9 @@ module pseq_tb;
     return model_play_until[channel] >= cycle;
   endfunction
 
-  // The specification's on-time rule. A pulse or pair outside it may wait for its preparation,
-  // so the model then takes its release cycle from the outputs
+  // The specification's on-time rule. A command outside it may be released later than the wait
+  // list gives. The model then takes a pulse's or an acquire's release cycle from the outputs.
+  // frame_b is the second word's frame of a pair, whose command right ahead also counts
   function automatic bit on_time(int channel, entry_t entry, longint cycle, int frame_a, int frame_b);
     logic [27:0] time_field;
     logic [27:0] behind;
@@ -788,13 +806,16 @@ module pseq_tb;
     if (entry.pushed > due_cycle - ON_TIME_PUSH) begin
       return 1'b0;
     end
-    if (model_release_of[channel].exists(entry.number - 2) && model_release_of[channel][entry.number - 2] > due_cycle - ON_TIME_AHEAD) begin
+    if (model_release_latest[channel].exists(entry.number - 2) && model_release_latest[channel][entry.number - 2] > due_cycle - ON_TIME_AHEAD) begin
+      return 1'b0;
+    end
+    if (frame_b >= 0 && model_release_latest[channel].exists(entry.number - 1) && model_release_latest[channel][entry.number - 1] > due_cycle - ON_TIME_AHEAD) begin
       return 1'b0;
     end
     if (model_last_sync >= due_cycle - ON_TIME_QUIET) begin
       return 1'b0;
     end
-    if (model_frame_written[frame_a] >= due_cycle - ON_TIME_QUIET || model_frame_updated[frame_a] >= due_cycle - ON_TIME_QUIET) begin
+    if (frame_a >= 0 && (model_frame_written[frame_a] >= due_cycle - ON_TIME_QUIET || model_frame_updated[frame_a] >= due_cycle - ON_TIME_QUIET)) begin
       return 1'b0;
     end
     if (frame_b >= 0 && (model_frame_written[frame_b] >= due_cycle - ON_TIME_QUIET || model_frame_updated[frame_b] >= due_cycle - ON_TIME_QUIET)) begin
@@ -839,14 +860,44 @@ module pseq_tb;
     end
   endfunction
 
-  function automatic void record_release(int channel, entry_t entry, longint cycle, bit played);
-    model_release_of[channel][entry.number] = cycle;
-    model_release_cycle[channel].push_back(cycle);
+  // A release known to lie in cycles first to last. The late bit is unknown when first is the
+  // command's own cycle and a later one is possible
+  function automatic void record_release_range(int channel, entry_t entry, longint first, longint last, bit played);
+    logic [27:0] behind;
+    model_release_of[channel][entry.number] = first;
+    model_release_latest[channel][entry.number] = last;
+    model_release_cycle[channel].push_back(first);
     model_release_word[channel].push_back(entry.word);
     model_release_played[channel].push_back(played);
-    if (timer_at(cycle)[27:0] != entry.word[60:33]) begin
+    behind = timer_at(first)[27:0] - entry.word[60:33];
+    if (behind != 0) begin
       model_late[channel] = 1'b1;
+    end else if (last > first && !model_late[channel] && late_unknown_from[channel] < 0) begin
+      late_unknown_from[channel] = first;
     end
+  endfunction
+
+  function automatic void record_release(int channel, entry_t entry, longint cycle, bit played);
+    record_release_range(channel, entry, cycle, cycle, played);
+  endfunction
+
+  // The second word of a pair leaves with the first
+  function automatic void record_second(int channel, entry_t entry, longint cycle);
+    model_release_of[channel][entry.number] = cycle;
+    model_release_latest[channel][entry.number] = cycle;
+  endfunction
+
+  // A word is in the head from the third cycle after the word two ahead of it left
+  function automatic bit in_head(int channel, longint number, longint cycle);
+    if (!model_release_of[channel].exists(number - 2)) begin
+      return 1'b1;
+    end
+    return cycle >= model_release_of[channel][number - 2] + HEAD_DELAY;
+  endfunction
+
+  // A mask bit of a lane that is not built sets the bad command bit at release
+  function automatic bit names_unbuilt(logic [63:0] word);
+    return (word[4:1] & ~built_mask(4'hF)) != 4'b0000;
   endfunction
 
   // Acceptance of an acquire. A mask with no lane opens no window
@@ -896,6 +947,26 @@ module pseq_tb;
     return count;
   endfunction
 
+  // A release that no output shows (wait, update, reserved opcode). Outside the on-time rule it
+  // may come up to PREPARE_LIMIT cycles after n, which later on-time judgements allow for
+  function automatic void release_unseen(int channel, entry_t entry, longint n, int frame);
+    longint latest;
+    latest = on_time(channel, entry, n, frame, -1) ? n : n + PREPARE_LIMIT;
+    if (frame >= 0 && latest > model_frame_updated_now[frame]) begin
+      model_frame_updated_now[frame] = latest;
+    end
+    record_release_range(channel, entry, n, latest, 1'b0);
+  endfunction
+
+  function automatic bit acquire_flex_on(int feedline);
+    for (int c = 0; c < 8; c++) begin
+      if (acquire_flex_armed[c] && int'(model_queue[c][0].word[0]) == feedline) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void arm_flex(int channel, longint n);
     flex_armed[channel] = 1'b1;
     flex_from[channel] = n;
@@ -907,12 +978,20 @@ module pseq_tb;
     bit feedline_taken [2];
     feedline_taken[0] = 1'b0;
     feedline_taken[1] = 1'b0;
+
+    // Updates count for the on-time rule from the cycle after their release
+    for (int f = 0; f < 16; f++) begin
+      if (model_frame_updated_now[f] > model_frame_updated[f]) begin
+        model_frame_updated[f] = model_frame_updated_now[f];
+      end
+      model_frame_updated_now[f] = -1000;
+    end
     for (int c = 0; c < 8; c++) begin
       entry_t entry;
       logic [2:0] opcode;
       bit local_source;
       bit pulse_blocked;
-      if (!model_run || model_queue[c].size() == 0 || flex_armed[c]) begin
+      if (!model_run || model_queue[c].size() == 0 || flex_armed[c] || acquire_flex_armed[c]) begin
         continue;
       end
       entry = model_queue[c][0];
@@ -920,7 +999,7 @@ module pseq_tb;
       if (opcode == OPCODE_PAIR_SECOND) begin
         continue;
       end
-      if (!is_due(model_timer, entry.word[60:33])) begin
+      if (!is_due(model_timer, entry.word[60:33]) || !in_head(c, entry.number, n)) begin
         continue;
       end
       local_source = model_select[c] < 8;
@@ -944,7 +1023,7 @@ module pseq_tb;
           logic [63:0] chosen;
           longint result_last;
           int frame_b;
-          if (model_queue[c].size() < 2) begin
+          if (model_queue[c].size() < 2 || !in_head(c, model_queue[c][1].number, n)) begin
             continue;
           end
           second = model_queue[c][1].word[63:61] == OPCODE_PAIR_SECOND;
@@ -973,7 +1052,7 @@ module pseq_tb;
             schedule_pulse(c, chosen, n, model_timer + 48'(OUTPUT_DELAY), result_last);
           end
           if (second) begin
-            model_release_of[c][model_queue[c][0].number] = n;
+            record_second(c, model_queue[c][0], n);
             void'(model_queue[c].pop_front());
           end
         end
@@ -996,8 +1075,7 @@ module pseq_tb;
             update.released = n;
             model_updates.push_back(update);
           end
-          model_frame_updated[int'(entry.word[3:0])] = n;
-          record_release(c, entry, n, 1'b0);
+          release_unseen(c, entry, n, int'(entry.word[3:0]));
           void'(model_queue[c].pop_front());
         end
         OPCODE_ACQUIRE: begin
@@ -1007,7 +1085,22 @@ module pseq_tb;
             continue;
           end
           feedline_taken[feedline] = 1'b1;
+          if (acquire_flex_on(feedline)) begin
+            fail($sformatf("bench plan: channel %0d has an acquire due on feedline %0d while an earlier one's start is not known", c, feedline));
+            continue;
+          end
           if (built_mask(entry.word[4:1]) == 4'b0000) begin
+            model_bad[c] = 1'b1;
+            release_unseen(c, entry, n, -1);
+            void'(model_queue[c].pop_front());
+            continue;
+          end
+          if (!on_time(c, entry, n, -1, -1)) begin
+            acquire_flex_armed[c] = 1'b1;
+            acquire_flex_from[c] = n;
+            continue;
+          end
+          if (names_unbuilt(entry.word)) begin
             model_bad[c] = 1'b1;
           end
           accept_acquire(feedline, entry.word, n);
@@ -1018,7 +1111,7 @@ module pseq_tb;
           if (opcode >= 3'd6) begin
             model_bad[c] = 1'b1;
           end
-          record_release(c, entry, n, 1'b0);
+          release_unseen(c, entry, n, -1);
           void'(model_queue[c].pop_front());
         end
       endcase
@@ -1178,7 +1271,7 @@ module pseq_tb;
             schedule_pulse(c, result ? model_queue[c][0].word : entry.word, release_at, model_timer, result_last);
           end
           if (second) begin
-            model_release_of[c][model_queue[c][0].number] = release_at;
+            record_second(c, model_queue[c][0], release_at);
             void'(model_queue[c].pop_front());
           end
         end
@@ -1187,6 +1280,142 @@ module pseq_tb;
         fail($sformatf("channel %0d: pulse due from cycle %0d not released by cycle %0d", c, flex_from[c], flex_to[c]));
         void'(model_queue[c].pop_front());
       end
+    end
+  endfunction
+
+  // Last sample cycle of a window accepted in cycle accept, from the sample history. -1 when the
+  // window has not ended by cycle limit
+  function automatic longint history_window_last(int lane, int samples, longint accept, longint limit);
+    longint previous;
+    int count;
+    previous = -1000;
+    count = 0;
+    for (longint m = accept + 1; m <= limit; m++) begin
+      if (strobe_history[lane][m % SAMPLE_HISTORY] && m != previous + 1) begin
+        previous = m;
+        count = count + 1;
+        if (count == samples) begin
+          return m;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // An acquire outside the on-time rule is accepted in some cycle from acquire_flex_from on. The
+  // first cycle in which a masked lane's result differs from the model is the window's last
+  // sample plus RESULT_DELAY, and the window is then taken again from the sample history
+  function automatic void model_acquire_flex(longint n);
+    for (int c = 0; c < 8; c++) begin
+      entry_t entry;
+      int feedline;
+      logic [3:0] mask;
+      int samples;
+      int low;
+      bit changed;
+      longint first_accept;
+      longint last_accept;
+      longint last;
+      if (!acquire_flex_armed[c]) begin
+        continue;
+      end
+      entry = model_queue[c][0];
+      feedline = int'(entry.word[0]);
+      mask = built_mask(entry.word[4:1]);
+      samples = int'(entry.word[12:5]) + 1;
+      changed = 1'b0;
+      low = -1;
+      for (int m = 3; m >= 0; m--) begin
+        if (mask[m]) begin
+          low = 4 * feedline + m;
+        end
+      end
+      for (int m = 0; m < 4; m++) begin
+        if (mask[m] && nbr_result_out[4 * feedline + m] !== model_result[4 * feedline + m]) begin
+          changed = 1'b1;
+        end
+      end
+      if (!changed) begin
+        if (n > acquire_flex_from[c] + PREPARE_LIMIT + 2 * samples + 8 + RESULT_DELAY) begin
+          fail($sformatf("channel %0d: no lane result changed for the acquire due from cycle %0d, so its window is not known", c, acquire_flex_from[c]));
+          acquire_flex_armed[c] = 1'b0;
+          void'(model_queue[c].pop_front());
+        end
+        continue;
+      end
+      acquire_flex_armed[c] = 1'b0;
+      last = n - RESULT_DELAY;
+      first_accept = -1;
+      last_accept = -1;
+      for (longint a = acquire_flex_from[c]; a <= acquire_flex_from[c] + PREPARE_LIMIT && a < last; a++) begin
+        if (history_window_last(low, samples, a, last) == last) begin
+          if (first_accept < 0) begin
+            first_accept = a;
+          end
+          last_accept = a;
+        end
+      end
+      check_count = check_count + 1;
+      if (first_accept < 0) begin
+        fail($sformatf("channel %0d: lane results changed in cycle %0d, which ends no window of the acquire accepted in cycles %0d to %0d",
+                       c, n, acquire_flex_from[c], acquire_flex_from[c] + PREPARE_LIMIT));
+        void'(model_queue[c].pop_front());
+        continue;
+      end
+      note($sformatf("channel %0d: acquire due from cycle %0d accepted in cycles %0d to %0d, last sample in cycle %0d",
+                     c, acquire_flex_from[c], first_accept, last_accept, last));
+
+      // Take the window again, as accepted in first_accept
+      accept_acquire(feedline, entry.word, first_accept);
+      begin
+        longint previous;
+        int count;
+        previous = -1000;
+        count = 0;
+        for (longint m = first_accept + 1; m <= last; m++) begin
+          if (!strobe_history[low][m % SAMPLE_HISTORY] || m == previous + 1) begin
+            continue;
+          end
+          previous = m;
+          for (int k = 0; k < 4; k++) begin
+            int lane;
+            int address;
+            if (!mask[k]) begin
+              continue;
+            end
+            lane = 4 * feedline + k;
+            address = (int'(entry.word[20:13]) + count) % 256;
+            if (!weight_known[feedline][address]) begin
+              fail($sformatf("bench plan: lane %0d uses weight word %0d of feedline %0d, never written", lane, address, feedline));
+            end
+            model_accumulator[lane] = model_accumulator[lane] + sample_term(sample_history[lane][m % SAMPLE_HISTORY], weight_shadow[feedline][address][32 * k +: 32]);
+            if (!strobe_history[lane][m % SAMPLE_HISTORY]) begin
+              model_missed[lane] = 1'b1;
+            end
+          end
+          count = count + 1;
+        end
+      end
+      model_strobe_phase[feedline] = timer_at(last)[0];
+      window_state[feedline] = 0;
+      window_last[feedline] = last;
+      window_previous[feedline] = last;
+      for (int k = 0; k < 4; k++) begin
+        if (mask[k]) begin
+          int lane;
+          lane = 4 * feedline + k;
+          model_sum[lane] = model_accumulator[lane];
+          model_result[lane] = $signed(model_accumulator[lane]) > $signed(model_threshold[lane]);
+          model_fresh[lane] = 1'b1;
+          model_result_last[lane] = last;
+          lane_sign[lane] = !lane_sign[lane];
+        end
+      end
+      if (names_unbuilt(entry.word)) begin
+        model_bad[c] = 1'b1;
+      end
+      record_release_range(c, entry, first_accept, last_accept, 1'b0);
+      void'(model_queue[c].pop_front());
     end
   endfunction
 
@@ -1404,6 +1633,10 @@ module pseq_tb;
     end
 
     apply_lane_events(n);
+    for (int k = 0; k < 8; k++) begin
+      sample_history[k][n % SAMPLE_HISTORY] = ddc_sample[24 * k +: 24];
+      strobe_history[k][n % SAMPLE_HISTORY] = ddc_strobe[k] === 1'b1;
+    end
     for (int f = 0; f < 16; f++) begin
       offset_history[f][n % HISTORY_CYCLES] = model_offset[f];
     end
@@ -1413,6 +1646,7 @@ module pseq_tb;
       routed_last_history[c][n % HISTORY_CYCLES] = model_routed_last[c];
     end
     model_flex(n);
+    model_acquire_flex(n);
     if (n >= model_check_from) begin
       model_check_outputs(n, 1'b0);
     end
@@ -1450,6 +1684,11 @@ module pseq_tb;
     for (int f = 0; f < 2; f++) begin
       if (window_state[f] == 2 && n >= window_last[f] + 1) begin
         window_state[f] = 0;
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (nbr_timer_sync === 1'b1 && acquire_flex_armed[c]) begin
+        fail($sformatf("bench plan: a sync while the start of channel %0d's acquire is not known", c));
       end
     end
     if (nbr_timer_sync === 1'b1 && !any_play && !any_open) begin
@@ -1574,6 +1813,12 @@ module pseq_tb;
       if (value != {64'd0, command_shadow[table_index][word]}) begin
         fail($sformatf("%s: command table %0d word %0d read 0x%0h, expected 0x%0h", what, table_index, word, value, command_shadow[table_index][word]));
       end
+    end else if (address >= ADDRESS_CH_STATUS && address < ADDRESS_CH_STATUS + 8 && late_unknown_from[address - ADDRESS_CH_STATUS] >= 0
+                 && late_unknown_from[address - ADDRESS_CH_STATUS] <= high_cycle && value[127:64] == 0 && value[CHANNEL_LATE]
+                 && history_holds(address, value[63:0] & ~(64'd1 << CHANNEL_LATE), low_cycle, high_cycle)) begin
+      // A release outside the on-time rule that the ports do not show came after its time
+      model_late[address - ADDRESS_CH_STATUS] = 1'b1;
+      late_unknown_from[address - ADDRESS_CH_STATUS] = -1;
     end else begin
       if (value[127:64] != 0 || !history_holds(address, value[63:0], low_cycle, high_cycle)) begin
         fail($sformatf("%s: 0x%04h read 0x%0h, expected 0x%0h (cycles %0d to %0d)%s", what, address, value, model_register(address), low_cycle, high_cycle,
@@ -1712,6 +1957,7 @@ module pseq_tb;
       channel = int'(address - ADDRESS_CH_STATUS);
       if (value[CHANNEL_LATE]) begin
         model_late[channel] = 1'b0;
+        late_unknown_from[channel] = -1;
       end
       if (value[CHANNEL_OVERFLOW]) begin
         model_overflow[channel] = 1'b0;

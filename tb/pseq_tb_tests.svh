@@ -37,16 +37,26 @@
     end
   endtask
 
+  // A threshold write of a lane that is not built is refused
   task automatic random_thresholds(int magnitude);
     for (int k = 0; k < 8; k++) begin
       int value;
       value = int'(plan_random(2 * magnitude + 1)) - magnitude;
-      reg_write(ADDRESS_THRESHOLD + 16'(k), {88'd0, 40'(value)});
+      if (lane_built(k)) begin
+        reg_write(ADDRESS_THRESHOLD + 16'(k), {88'd0, 40'(value)});
+      end else begin
+        reg_write_refused(ADDRESS_THRESHOLD + 16'(k), {88'd0, 40'(value)}, $sformatf("threshold write of lane %0d, not built", k));
+      end
     end
   endtask
 
+  // A select that names a lane that is not built is refused, and the old one stays
   task automatic set_select(int channel, int source);
-    reg_write(ADDRESS_SELECT + 16'(channel), {124'd0, 4'(source)});
+    if (source < 8 && !lane_built(source)) begin
+      reg_write_refused(ADDRESS_SELECT + 16'(channel), {124'd0, 4'(source)}, $sformatf("select of lane %0d, not built", source));
+    end else begin
+      reg_write(ADDRESS_SELECT + 16'(channel), {124'd0, 4'(source)});
+    end
     reg_check(ADDRESS_SELECT + 16'(channel), "select written");
   endtask
 
@@ -504,6 +514,10 @@
       // Refusals and forwarding during the core reset
       wait_cycles(20);
       refused_read(ADDRESS_ID, "read of ID while the core is in reset");
+      begin
+        int slot;
+        ring_call(1'b0, ADDRESS_ID, '0, 1, MODE_REFUSED, "header-only request while the core is in reset", slot);
+      end
       reg_write_refused(ADDRESS_PUSH + 16'd1, {64'd0, pulse_command(28'd0, 1, 1, 0, 2)}, "push while the core is in reset");
       forward_check(1, PACKET_WRITE, 6);
       forward_check(2, PACKET_READ_RESPONSE, 6);
@@ -805,6 +819,75 @@
       note($sformatf("reset_ring: access cut %0d cycles after its last flit, answered %0d", delays[round], raw_answered));
     end
 
+    // A frame write that waits for the phase-update unit when the ring resets. Frame 12 gets
+    // updates before and after the reset, so a write done after the reset shows in its value
+    note("reset_ring: ring reset while a frame write waits for the phase-update unit");
+    begin
+      logic [23:0] steps [20];
+      logic [127:0] written;
+      logic [127:0] seen;
+      logic [23:0] suffix;
+      longint read_low;
+      longint read_high;
+      bit legal;
+      base = after_pushes(160);
+      for (int i = 0; i < 20; i++) begin
+        for (int c = 0; c < 8; c++) begin
+          if (c == 0) begin
+            steps[i] = 24'(plan_word());
+            push_at(0, (i < 19) ? base + i : base + 150, update_command(28'd0, 12, steps[i], 1'b0));
+          end else begin
+            push_at(c, base + i, update_command(28'd0, c, 24'(plan_word()), 1'b0));
+          end
+        end
+      end
+      wait_until(base - 20);
+      written = {80'd0, 24'(plan_word()), 24'(plan_word())};
+      ring_abort = 1'b0;
+      raw_access_start(1'b1, ADDRESS_FRAME + 16'd12, written);
+      repeat (2) @(negedge ring_clk);
+      #(0.61);
+      ring_abort = 1'b1;
+      ring_rst_n = 1'b0;
+      note("reset_ring: ring reset with the frame write waiting");
+      repeat (3) @(negedge ring_clk);
+      #(0.83);
+      ring_rst_n = 1'b1;
+      while (!raw_done) begin
+        @(negedge ring_clk);
+      end
+      ring_abort = 1'b0;
+      expect_true(now < base + 100, "bench plan: the ring reset ends well before frame 12's last update is due");
+
+      // A push while the channels fetch their updates
+      repeat (2) @(negedge ring_clk);
+      push_at(3, base + 400, pulse_command(28'd0, 3, 77, 1, 2));
+      wait_until(base + 200);
+      reg_read(ADDRESS_FRAME + 16'd12, seen, read_low, read_high);
+
+      // Dropped, or written before the reset ended and followed by the updates after it
+      legal = seen == {80'd0, model_frequency[12], model_offset[12]};
+      suffix = 24'd0;
+      for (int k = 19; k >= 0; k--) begin
+        suffix = suffix + steps[k];
+        if (seen == {written[127:24], written[23:0] + suffix}) begin
+          legal = 1'b1;
+        end
+      end
+      expect_true(legal && !(raw_answered && seen == {80'd0, model_frequency[12], model_offset[12]}),
+                  $sformatf("frame write cut by a ring reset: frame 12 read 0x%0h, written 0x%0h, dropped 0x%0h, answered %0d",
+                            seen, written, {model_frequency[12], model_offset[12]}, raw_answered));
+      if (seen == {80'd0, model_frequency[12], model_offset[12]}) begin
+        note("reset_ring: the frame write was dropped");
+      end else begin
+        note("reset_ring: the frame write was done before the reset");
+      end
+      model_write(ADDRESS_FRAME + 16'd12, seen, read_high);
+      for (int f = 1; f < 8; f++) begin
+        reg_check(ADDRESS_FRAME + 16'(f), "frame after a long run of updates");
+      end
+    end
+
     wait_quiet(3000);
     check_all_status("reset_ring end");
   endtask
@@ -962,9 +1045,10 @@
       model_release_cycle[c].delete();
     end
 
-    // The order of queued updates decides when a channel's third update gets a place,
-    // and so when an acquire behind it is accepted
-    note("frames: update order seen through an acquire behind a third update");
+    // A third update and an acquire behind it, both outside the on-time rule. Channel 0's third
+    // update waits for the head, channel 7's for a place. Neither is released earlier than that,
+    // both keep their order and set the late bit, and the window follows the actual acceptance
+    note("frames: a third update and an acquire behind it, outside the on-time rule");
     for (int side = 0; side < 2; side++) begin
       int channel;
       channel = (side == 0) ? 0 : 7;
@@ -979,14 +1063,48 @@
       push_at(channel, base + 2, update_command(28'd0, 9, 24'(plan_word()), 1'b0));
       push_at(channel, base + 3, acquire_command(28'd0, side, 4'b0011, 6, 0));
       wait_until(base + 60);
-      expect_release(channel, 2, (side == 0) ? base + 2 : base + 7, "third update of the channel");
-      expect_release(channel, 3, (side == 0) ? base + 3 : base + 8, "acquire behind the third update");
+      expect_release(channel, 2, (side == 0) ? base + HEAD_DELAY : base + 7, "earliest release of the third update");
+      expect_release_from(channel, 3, (side == 0) ? base + 1 + HEAD_DELAY : base + 8, "acquire behind the third update");
       check_lane(4 * side, "window behind the updates");
       check_channel(channel, "updates and acquire");
       clear_channel_flags(channel);
       for (int c = 0; c < 8; c++) begin
         model_release_cycle[c].delete();
       end
+    end
+
+    // Updates of two cycles queued behind a layer of six, out of channel order. They execute in
+    // release order, so the pulse on the later one's frame waits a cycle longer
+    note("frames: updates queued out of channel order across cycles");
+    for (int order = 0; order < 2; order++) begin
+      int first_channel;
+      int second_channel;
+      first_channel = (order == 0) ? 5 : 2;
+      second_channel = (order == 0) ? 2 : 5;
+      base = after_pushes(10);
+      for (int c = 0; c < 8; c++) begin
+        if (c != 2 && c != 5) begin
+          push_at(c, base - 1, update_command(28'd0, c, 24'(plan_word()), 1'b0));
+        end
+      end
+      push_at(first_channel, base, update_command(28'd0, first_channel, 24'(plan_word()), 1'b0));
+      push_at(second_channel, base + 1, update_command(28'd0, second_channel, 24'(plan_word()), 1'b0));
+      push_at(3, base + 2, pulse_command(28'd0, 2, 860, 0, 2));
+      push_at(6, base + 2, pulse_command(28'd0, 5, 861, 2, 2));
+      wait_until(base + 60);
+
+      // The layer executes in base to base + 5, then the two updates in base + 6 and base + 7
+      expect_release_from(3, released_count(3) - 1, (order == 0) ? base + 8 : base + 7, "pulse on frame 2 behind its update");
+      expect_release_from(6, released_count(6) - 1, (order == 0) ? base + 7 : base + 8, "pulse on frame 5 behind its update");
+      reg_check(ADDRESS_FRAME + 16'd2, "frame 2 after updates out of channel order");
+      reg_check(ADDRESS_FRAME + 16'd5, "frame 5 after updates out of channel order");
+      check_channel(3, "pulse behind an update");
+      check_channel(6, "pulse behind an update");
+      clear_channel_flags(3);
+      clear_channel_flags(6);
+    end
+    for (int c = 0; c < 8; c++) begin
+      model_release_cycle[c].delete();
     end
 
     // Conditional updates: a dropped one is never pending
@@ -1003,6 +1121,20 @@
     reg_check(ADDRESS_FRAME + 16'd13, "frame 13 after a dropped conditional update");
     for (int c = 0; c < 8; c++) begin
       model_release_cycle[c].delete();
+    end
+
+    // Every channel updates every frame while no other update waits, three cycles apart, so each
+    // goes straight to execution. Updates of one frame are at least 45 cycles apart
+    note("frames: updates of every channel on every frame, each alone in the phase-update unit");
+    base = after_pushes(128);
+    for (int i = 0; i < 128; i++) begin
+      int channel;
+      channel = i % 8;
+      push_at(channel, base + 3 * i, update_command(28'd0, (i / 8 + 2 * channel) % 16, 24'(plan_word()), 1'b0));
+    end
+    wait_until(base + 3 * 128 + 10);
+    for (int f = 0; f < 16; f++) begin
+      reg_check(ADDRESS_FRAME + 16'(f), "frame after updates from every channel");
     end
 
     // Second review case 5: a ring retune while pulses on the frame wait
@@ -1158,10 +1290,13 @@
     reg_check(ADDRESS_STORE_REFUSED, "refusals after power-up");
     reg_check(ADDRESS_FRAME + 16'd15, "frame after power-up");
     reg_check(ADDRESS_THRESHOLD + 16'd7, "threshold after power-up");
-    reg_write(ADDRESS_THRESHOLD + 16'd3, {plan_word(), plan_word()});
-    reg_check(ADDRESS_THRESHOLD + 16'd3, "threshold, 40 bits kept");
-    reg_write(ADDRESS_SELECT + 16'd6, {plan_word(), plan_word()});
+    reg_write(ADDRESS_THRESHOLD + 16'd5, {plan_word(), plan_word()});
+    reg_check(ADDRESS_THRESHOLD + 16'd5, "threshold, 40 bits kept");
+    reg_write(ADDRESS_SELECT + 16'd6, {plan_word(), 60'(plan_word()), 4'd13});
     reg_check(ADDRESS_SELECT + 16'd6, "select, 4 bits kept");
+    for (int k = 0; k < 8; k++) begin
+      set_select(6, k);
+    end
     reg_write(ADDRESS_FRAME + 16'd4, {plan_word(), plan_word()});
     reg_check(ADDRESS_FRAME + 16'd4, "frame, 48 bits kept");
     reg_write(ADDRESS_TIMER_PRESET, {plan_word(), plan_word()});
@@ -1188,14 +1323,15 @@
     reg_write_refused(ADDRESS_STORE_REFUSED, {plan_word(), plan_word()}, "write to STORE_REFUSED");
     reg_write_refused(ADDRESS_CMD + 16'd5, {plan_word(), plan_word()}, "write to a command table word");
     reg_write_refused(16'h0006, {plan_word(), plan_word()}, "write to an unmapped address");
-    malformed_check(1'b1, ADDRESS_THRESHOLD + 16'd3, 10);
-    malformed_check(1'b1, ADDRESS_THRESHOLD + 16'd3, 4);
+    malformed_check(1'b1, ADDRESS_THRESHOLD + 16'd5, 10);
+    malformed_check(1'b1, ADDRESS_THRESHOLD + 16'd5, 4);
     malformed_check(1'b1, ADDRESS_ENV + 16'd7, 6);
     malformed_check(1'b0, ADDRESS_ID, 3);
     malformed_check(1'b0, ADDRESS_ENV + 16'd7, 10);
     malformed_check(1'b0, ADDRESS_ID, 1);
+    malformed_check(1'b1, ADDRESS_ENV + 16'd7, 20);
     malformed_check(1'b1, ADDRESS_FRAME + 16'd2, 1);
-    reg_check(ADDRESS_THRESHOLD + 16'd3, "threshold after refused writes");
+    reg_check(ADDRESS_THRESHOLD + 16'd5, "threshold after refused writes");
     reg_check(ADDRESS_ID, "ID after a refused write");
 
     // Forward other nodes' packets
@@ -1579,6 +1715,9 @@
       push(c, acquire_command(28'(100 + 20 * c), c % 2, (c % 4 < 2) ? 4'b0011 : 4'b0001, 5, c));
     end
     push(0, pulse_command(28'd300, 0, 77, 0, 4));
+    // Positive first windows on lanes 0 and 1, so their results change
+    lane_sign[0] = 1'b1;
+    lane_sign[1] = 1'b1;
     push(1, pulse_command(28'd300, 1, 78, 4, 4));
     push(1, pulse_command(28'd400, 1, 79, 8, 4));
     wait_cycles(600);
@@ -1586,7 +1725,7 @@
     reg_check(ADDRESS_STATUS, "run bit clear before the first sync");
     start_queues(48'd0, 20);
     wait_until(plan_sync_cycle + 460);
-    expect_release(2, 0, plan_sync_cycle + 1, "acquire due at the preset");
+    expect_release_from(2, 0, plan_sync_cycle + 1, "acquire due at the preset, outside the on-time rule");
     for (int c = 0; c < 8; c++) begin
       expect_release(c, 1, plan_sync_cycle + 1 + 100 + 20 * c, "acquire behind the head at the first sync");
     end
@@ -1727,6 +1866,40 @@
       end
     end
 
+    // A preset that puts each front command 2^27 - 1 cycles behind the timer. It is due only in
+    // the cycle after the sync, in either head place, and the pulse behind it is on time
+    for (int round = 0; round < 2; round++) begin
+      logic [47:0] edge_time;
+      logic [47:0] preset;
+      logic [47:0] pulse_time;
+      note($sformatf("timer: sync with the front commands at the horizon, round %0d", round));
+      wait_quiet(1000);
+      if (round == 1) begin
+        base = after_pushes(8);
+        for (int c = 0; c < 8; c++) begin
+          push_at(c, base, wait_command(28'd0));
+        end
+        wait_until(base + 2);
+      end
+      edge_time = timer_of(now) + 48'd20000;
+      preset = edge_time + 48'h0000_07FF_FFFF;
+      for (int c = 0; c < 8; c++) begin
+        pulse_time = preset + 48'(100 + c);
+        push(c, wait_command(edge_time[27:0]));
+        push(c, pulse_command(pulse_time[27:0], c, 990 + c, c, 2));
+      end
+      reg_write(ADDRESS_TIMER_PRESET, {80'd0, preset});
+      base = now + 20;
+      plan_preset = preset;
+      plan_sync_cycle = base;
+      request_sync(base);
+      wait_until(base + 140);
+      for (int c = 0; c < 8; c++) begin
+        expect_release(c, released_count(c) - 2, base + 1, "front command due only in the cycle after the sync");
+        expect_release(c, released_count(c) - 1, base + 101 + c, "pulse behind it, on time");
+      end
+    end
+
     wait_quiet(2000);
     check_all_status("timer end");
   endtask
@@ -1816,6 +1989,28 @@
     for (int c = 0; c < 8; c++) begin
       expect_release(c, released_count(c) - 2, base + c + 32, "pair with no second word");
       check_channel(c, "pair with no second word");
+      clear_channel_flags(c);
+    end
+
+    // A pair right behind a wait is on time only when the wait left 32 cycles before the pair's
+    // time, because the pair's second word enters the head when the wait leaves
+    note("phase_wait: pairs right behind a wait, 33 cycles and one cycle after it");
+    base = after_pushes(24);
+    for (int c = 0; c < 4; c++) begin
+      push_at(c, base, wait_command(28'd0));
+      push_at(c, base + 33 + c, pair_first_command(28'd0, c, 70 + c, 2, 2));
+      push(c, pair_second_command(8 + c, 71 + c, 3, 2));
+      push_at(c + 4, base, wait_command(28'd0));
+      push_at(c + 4, base + 1 + c, pair_first_command(28'd0, c + 4, 74 + c, 2, 2));
+      push(c + 4, pair_second_command(12 + c, 75 + c, 3, 2));
+    end
+    wait_until(base + 80);
+    for (int c = 0; c < 4; c++) begin
+      expect_release(c, released_count(c) - 1, base + 33 + c, "pair 33 cycles behind a wait, on time");
+      expect_release_from(c + 4, released_count(c + 4) - 1, (c < 2) ? base + HEAD_DELAY : base + 1 + c, "pair one cycle behind a wait");
+    end
+    for (int c = 0; c < 8; c++) begin
+      check_channel(c, "pair behind a wait");
       clear_channel_flags(c);
     end
 
@@ -1952,7 +2147,8 @@
     check_channel(7, "acquire with no lane");
     clear_channel_flags(7);
 
-    // Lanes that are not built: their mask bits are ignored, their registers read 0
+    // Lanes that are not built: a mask bit of one sets the bad command bit, its registers read 0,
+    // and a threshold write or a select that names it is refused
     if (NUM_LANES_BUILT < 8) begin
       note("acquire: a mask of lanes that are not built");
       base = after_pushes(2);
@@ -1961,11 +2157,15 @@
       wait_until(base + 80);
       expect_release(7, released_count(7) - 1, base, "acquire of lanes that are not built");
       check_channel(7, "acquire of lanes that are not built");
+      check_channel(6, "acquire of a built lane and one that is not");
+      clear_channel_flags(6);
+      clear_channel_flags(7);
       check_lane(7, "lane that is not built");
       check_lane(4, "built lane beside one that is not");
-      reg_write(ADDRESS_THRESHOLD + 16'd7, {plan_word(), plan_word()});
+      reg_write_refused(ADDRESS_THRESHOLD + 16'd7, {plan_word(), plan_word()}, "threshold write of a lane that is not built");
       reg_check(ADDRESS_THRESHOLD + 16'd7, "threshold of a lane that is not built");
       reg_check(ADDRESS_SUM + 16'd3, "sum of a lane that is not built");
+      set_select(3, 6);
     end
 
     // The longest window, 256 samples over every weight word

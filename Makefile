@@ -67,7 +67,8 @@ PLACE_INPUTS := flow/libraries.tcl flow/place.tcl constraints/pseq_func.sdc \
   $(BUILD)/gplace/inputs.sha256
 place: gplace
 	$(call stage,place,$(PLACE_INPUTS),,\
-	  $(OPENROAD) flow/place.tcl)
+	  $(OPENROAD) flow/place.tcl; \
+	  $(OPENROAD) flow/report_place.tcl)
 	@head -3 $(BUILD)/place/timing.rpt
 
 cts route finish:
@@ -84,6 +85,6 @@ early: $(PLACED)
 	signoff run signoff/pseq.toml --early $(BUILD)/$(PLACED)/pseq.odb
 
 # Continuous integration
-# The RTL checks run beside the flow, which stops after global placement.
+# The RTL checks run beside the flow, which stops after placement.
 ci:
 	bash .ci/checks.sh

@@ -24,10 +24,12 @@ signoff run signoff/pseq.toml --only lock,design,bench,mutants -j 6 --out build/
     > build/ci_function.log 2>&1 &
 function_pid=$!
 
-# Take the design through global placement
-step "synthesis to global placement" make gplace NUM_CORES=8
-step "floorplan and scan targets" make check PLACED=gplace
-step "signoff early" make early PLACED=gplace
+# Take the design through placement
+# The flow runs on to legal placement, so that the keep-outs and the fence
+# are judged on legal sites.
+step "synthesis to placement" make place NUM_CORES=8
+step "floorplan and scan targets" make check
+step "signoff early" make early
 
 # Collect the RTL checks
 wait_function() {

@@ -112,20 +112,4 @@ check_placement -verbose
 # Join new cells to the supplies
 global_connect
 
-# Report timing in the functional mode
-estimate_parasitics -placement
-set_case_analysis 0 [get_ports scan_en]
-set report $build_dir/place/timing.rpt
-report_worst_slack -max > $report
-report_tns >> $report
-report_worst_slack -min >> $report
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout input_pins} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-
-# Picture the cells and macros without the power grid
-save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build_dir/place/pseq.png
-
 write_db $build_dir/place/pseq.odb

@@ -1,0 +1,78 @@
+PSEQ runs
+=========
+
+Every run of the flow that decided something, newest last. Times are at SS (0.63 V, 100 C) with
+5% derates (10% on the SRAMs), 27 ps of setup uncertainty and parasitics estimated from
+placement, clocks ideal. Timing that rests on the SRAMs' typical-only views is an estimate. A
+blank field was not reached in that run. Overflow is the global placer's routing overflow, and
+no run has reached global routing or a DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - 1
+     - first, 8 lanes
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 78,085
+     - 9,770 cells, 19,608 with macros
+     - First synthesis and the lane count
+   * - 1a
+     - first, 8 lanes
+     - global placement, failed in legalization
+     - -38.7 before legalizing
+     - -17,061
+     -
+     - 0.19
+     -
+     -
+     -
+     - Legalization inside the fences
+   * - 1b
+     - first, 8 lanes
+     - detailed placement (global placement without timing)
+     - -92.5
+     - -70,919
+     - +10.6
+     - 0.10
+     -
+     - 80,494
+     - 21,309 with macros, 58%
+     - Placed critical paths of the first RTL
+   * - 2
+     - first, 4 lanes
+     - detailed placement
+     - -171.3 (-72.5 before legalizing)
+     - -104,597
+     - +8.3
+     - 0.19
+     -
+     - 67,182
+     - 19,524 with macros, 57%
+     - Placed critical paths of the first RTL; Legalization inside the fences
+   * - 3
+     - first timing fixes, 4 lanes
+     - global placement, failed in legalization
+     - -37.6 before legalizing
+     - -280 (endpoints)
+     -
+     -
+     -
+     - 69,427 synthesized
+     -
+     - Legalization inside the fences

@@ -4,8 +4,8 @@ PSEQ runs
 Every run of the flow that decided something, newest last. Times are at SS (0.63 V, 100 C) with
 5% derates (10% on the SRAMs), 27 ps of setup uncertainty and parasitics estimated from
 placement, clocks ideal. Timing that rests on the SRAMs' typical-only views is an estimate. A
-blank field was not reached in that run. Overflow is the global placer's routing overflow, and
-no run has reached global routing or a DRC count yet.
+blank field was not reached in that run. Overflow is the global placer's density overflow at its
+last timing-driven pass, and no run has reached global routing or a DRC count yet.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +76,14 @@ no run has reached global routing or a DRC count yet.
      - 69,427 synthesized
      -
      - Legalization inside the fences
+   * - 4
+     - a428e30, 4 lanes
+     - detailed placement
+     - -20.9
+     - -1,183
+     - +6.8
+     - 0.19
+     -
+     - 71,370
+     - 20,149 with macros, 58%
+     - Placed timing within the target

@@ -212,7 +212,7 @@ are fixed in "PSEQ specification", "PSEQ interface" and the reference model.
      - testbench run ``acquire``, a refused threshold write and a mask with a lane that is not
        built
 
-The reviewer also asked for the cost of the change to be confirmed. With four lanes in each of
+The review also asked for the cost of the change to be confirmed. With four lanes in each of
 the eight instances, the chip reads out 32 of its 64 qubits, half as many as planned. The four
 lanes left out would take about 2,800 um2 of core (four lanes of about 390 um2 of cells in run
 1, at 56%). The floorplans give nearly the same figure. The 8-lane core of run 1 (166.27 x

@@ -361,8 +361,8 @@ rules, which are cycle-exact wherever "PSEQ interface" fixes the order. It takes
 a setting, 4 by default, and builds the lanes that "PSEQ interface" gives for it. You can check
 it by running ``python3 model/pseq_model.py --selftest``.
 
-The self-checking top-level testbench is written from the specification by someone other than
-the RTL's author. Its runs are:
+The self-checking top-level testbench is written from the specification, independently of the
+RTL. Its runs are:
 
 .. list-table::
    :header-rows: 1

@@ -22,9 +22,18 @@ file mkdir $build_dir/eco
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.10
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Read the sign-off extraction of the routed wires
+# The sign-off tool's own SPEF of each corner is read, since OpenROAD's
+# extraction read the lanes' worst path 77 ps better than sign-off did, and
+# extract_parasitics also drops the router's patches from the database.
+set spef_dir $::env(PSEQ_ECO_SPEF_DIR)
+foreach corner $::pseq_corners {
+  set spef [glob -nocomplain $spef_dir/$corner.spef $spef_dir/[string toupper $corner].spef]
+  if {[llength $spef] != 1} {
+    error "no single SPEF for corner $corner in $spef_dir"
+  }
+  read_spef -corner $corner [lindex $spef 0]
+}
 report_worst_slack -max
 report_tns
 report_worst_slack -min

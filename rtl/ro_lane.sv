@@ -29,11 +29,11 @@ module ro_lane (
   output logic        missed
 );
 
-  logic signed [11:0] sample_i;
   logic signed [11:0] sample_q;
-  logic signed [11:0] sample_q_held;
   logic signed [15:0] weight_i;
   logic signed [15:0] weight_q;
+  logic signed [15:0] weight_i_next;
+  logic signed [15:0] weight_q_next;
 
   logic               second_turn;
   logic               second_last;
@@ -72,7 +72,6 @@ module ro_lane (
   logic [11:0]        high_next;
 
   logic               multiply_active;
-  logic               gclk_held;
   logic               gclk_weight;
   logic               gclk_stage1;
   logic               gclk_stage2;
@@ -81,9 +80,12 @@ module ro_lane (
   logic               gclk_sum;
 
   // West input register, loaded every cycle
+  // The I half of the register takes its multiplier operand directly: Q of the sample
+  // before in the cycle after that sample was valid, the new I otherwise. This keeps the
+  // operand select out of the multiplier cycle at the same latency.
   always_ff @(posedge clk) begin
-    sample_i <= ddc_sample[11:0];
     sample_q <= ddc_sample[23:12];
+    operand_sample <= sample_valid ? sample_q : ddc_sample[11:0];
   end
 
   always_ff @(posedge clk) begin
@@ -94,18 +96,6 @@ module ro_lane (
     end
   end
 
-  // Hold Q for the second product
-  clock_gate u_gate_held (
-    .clk     (clk),
-    .en      (sample_valid),
-    .test_en (scan_en),
-    .gclk    (gclk_held)
-  );
-
-  always_ff @(posedge gclk_held) begin
-    sample_q_held <= sample_q;
-  end
-
   // Weight register
   clock_gate u_gate_weight (
     .clk     (clk),
@@ -114,9 +104,17 @@ module ro_lane (
     .gclk    (gclk_weight)
   );
 
+  assign weight_i_next = weight_load ? weight_word[15:0] : weight_i;
+  assign weight_q_next = weight_load ? weight_word[31:16] : weight_q;
+
   always_ff @(posedge gclk_weight) begin
     weight_i <= weight_word[15:0];
     weight_q <= weight_word[31:16];
+  end
+
+  // Select wI then wQ a cycle ahead of the multiplier
+  always_ff @(posedge clk) begin
+    operand_weight <= sample_valid ? weight_q_next : weight_i_next;
   end
 
   // Second turn of the multiplier
@@ -131,10 +129,6 @@ module ro_lane (
       second_tag <= tag;
     end
   end
-
-  // Select sI, wI then sQ, wQ
-  assign operand_sample = second_turn ? sample_q_held : sample_i;
-  assign operand_weight = second_turn ? weight_q : weight_i;
 
   // Multiplier stage 1, two partial products
   assign multiply_active = sample_valid | second_turn;

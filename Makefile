@@ -88,18 +88,25 @@ grt: cts
 	  $(OPENROAD) flow/grt.tcl)
 
 # Detailed routing
+# The router runs on 12 threads, since nothing else runs beside it. Its result
+# repeats exactly only at one thread count, so the count is fixed here.
+ROUTE_CORES ?= 12
 ROUTE_INPUTS := flow/corners.tcl flow/droute.tcl constraints/pseq_func.sdc \
   $(BUILD)/grt/inputs.sha256
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),,\
-	  $(OPENROAD) flow/droute.tcl)
+	  openroad -no_init -threads $(ROUTE_CORES) -exit flow/droute.tcl)
 
 # Timing ECO on the routed database
+# The repairs read the sign-off tool's extraction of the routed database.
 ECO_INPUTS := flow/corners.tcl flow/eco.tcl flow/fences.tcl constraints/pseq_func.sdc \
   $(BUILD)/route/inputs.sha256
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),,\
-	  $(OPENROAD) flow/eco.tcl)
+	  signoff run signoff/pseq.toml --only parasitics -D build=$(BUILD) -D stage=route \
+	    --out $(BUILD)/eco/extract && \
+	  PSEQ_ECO_SPEF_DIR=$(BUILD)/eco/extract/parasitics \
+	    openroad -no_init -threads $(ROUTE_CORES) -exit flow/eco.tcl)
 
 # Fill, the final database, netlist and GDS
 # The GDS merges the kit's cell layouts into the routed DEF. The SRAM
@@ -178,7 +185,7 @@ clock_check:
 # target fails if any of them failed.
 signoff: views
 	@failed=""; \
-	signoff run signoff/pseq.toml -j $(NUM_CORES) --out build/signoff/pseq || failed="$$failed signoff"; \
+	signoff run signoff/pseq.toml -j $(NUM_CORES) -D build=$(BUILD) --out build/signoff/pseq || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan_shift || failed="$$failed scan_shift"; \
 	$(MAKE) --no-print-directory reset_x || failed="$$failed reset_x"; \
 	$(MAKE) --no-print-directory formal || failed="$$failed formal"; \

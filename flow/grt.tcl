@@ -35,7 +35,9 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+# Repair slew and load with 10% to spare, since the first sign-off reading
+# of run 8 found 232 pins over the slew limit at SS on extracted wires.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 pseq_join_fences
 detailed_placement

@@ -1,10 +1,16 @@
 include = "signoff/pseq.limits.toml"
 design = "design.json"
 
+# The ECO stage reads the routed database's extraction before the finish
+# stage, with -D stage=route.
+[vars]
+build = "build/pseq"
+stage = "final"
+
 [files]
-synth = "build/pseq/synth/pseq.v"
-odb = "build/pseq/final/pseq.odb"
-gds = "build/pseq/final/pseq.gds"
+synth = "$build/synth/pseq.v"
+odb = "$build/$stage/pseq.odb"
+gds = "$build/final/pseq.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -347,26 +347,30 @@ module pseq_tb;
     end
   end
 
+  // Take nothing from the ring output before the power-up reset has reached it, because its
+  // register holds an arbitrary value until then and would pass for a response.
   always @(negedge ring_clk) begin
-    if (ring_out_valid === 1'b1) begin
-      if (receiving.length == 0) begin
-        receiving.core_cycle = now;
-        receiving.ring_cycle = ring_count;
-      end
-      if (receiving.length < 32) begin
-        receiving.flit[receiving.length] = ring_out_data;
-      end
-      receiving.length = receiving.length + 1;
-    end else begin
-      if (ring_out_valid !== 1'b0 && ring_count > 4) begin
-        fail("ring_out_valid is unknown");
-      end
-      if (ring_out_data !== 16'h0000 && ring_count > 4) begin
-        fail($sformatf("ring_out_data is 0x%04h while ring_out_valid is low", ring_out_data));
-      end
-      if (receiving.length > 0) begin
-        ring_rx.push_back(receiving);
-        receiving.length = 0;
+    if (ring_count > 4) begin
+      if (ring_out_valid === 1'b1) begin
+        if (receiving.length == 0) begin
+          receiving.core_cycle = now;
+          receiving.ring_cycle = ring_count;
+        end
+        if (receiving.length < 32) begin
+          receiving.flit[receiving.length] = ring_out_data;
+        end
+        receiving.length = receiving.length + 1;
+      end else begin
+        if (ring_out_valid !== 1'b0) begin
+          fail("ring_out_valid is unknown");
+        end
+        if (ring_out_data !== 16'h0000) begin
+          fail($sformatf("ring_out_data is 0x%04h while ring_out_valid is low", ring_out_data));
+        end
+        if (receiving.length > 0) begin
+          ring_rx.push_back(receiving);
+          receiving.length = 0;
+        end
       end
     end
   end

@@ -1690,6 +1690,8 @@
 
     // Both channels play: a posted write waits, a second one is refused
     note("stores: both channels play, a posted write and a refused one");
+    // Give the refused word a known value first, because no reset initializes the stores
+    reg_write(ADDRESS_ENV + 16'(3 * 256 + 62), {plan_word(), plan_word()});
     base = after_pushes(32);
     busy_chain(6, base, 16);
     busy_chain(7, base, 16);

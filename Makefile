@@ -42,8 +42,8 @@ synth:
 	$(call stage,synth,$(SYNTH_INPUTS),NUM_LANES=$(NUM_LANES),\
 	  rm -rf $(BUILD)/orfs && \
 	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	    WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(NUM_CORES) NUM_LANES=$(NUM_LANES) \
-	    $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v && \
+	    WORK_HOME=$(abspath $(BUILD))/orfs NUM_CORES=$(NUM_CORES) NUM_LANES=$(NUM_LANES) \
+	    $(abspath $(ORFS_RESULTS))/1_2_yosys.v && \
 	  cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth/pseq.v && \
 	  cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth/synth_stat.txt)
 

@@ -189,7 +189,8 @@ signoff: views
 	$(MAKE) --no-print-directory scan_shift || failed="$$failed scan_shift"; \
 	$(MAKE) --no-print-directory reset_x || failed="$$failed reset_x"; \
 	$(MAKE) --no-print-directory formal || failed="$$failed formal"; \
-	$(MAKE) --no-print-directory clock_check || failed="$$failed clock_check"; \
+	$(MAKE) --no-print-directory clock_check CLOCK_PARASITICS=build/signoff/pseq/parasitics \
+	  || failed="$$failed clock_check"; \
 	$(MAKE) --no-print-directory check PLACED=finish CHECKED=$(BUILD)/final/pseq.odb || failed="$$failed check"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -4,7 +4,8 @@
 # mixes their clock latencies:
 #   PSEQ_CHECK_CORNER=ss PSEQ_CHECK_DB=build/pseq/final/pseq.odb \
 #     openroad -no_init -threads 8 -exit flow/check_clock.tcl
-# PSEQ_CHECK_PARASITICS is extract (routed, the default) or estimate (placed).
+# PSEQ_CHECK_PARASITICS is extract (routed, the default), estimate (placed),
+# or a folder that holds the sign-off tool's SPEF of each corner.
 # The script exits with an error when a figure is over its limit or cannot
 # be measured.
 
@@ -38,6 +39,13 @@ if {$parasitics eq "extract"} {
 } elseif {$parasitics eq "estimate"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+} elseif {[file isdirectory $parasitics]} {
+  # Read the sign-off tool's SPEF of this corner
+  set spef [glob -nocomplain $parasitics/[string toupper $corner].spef]
+  if {[llength $spef] != 1} {
+    error "no SPEF for corner $corner in $parasitics"
+  }
+  read_spef [lindex $spef 0]
 } else {
   error "unknown parasitics source $parasitics"
 }

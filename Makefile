@@ -183,9 +183,13 @@ clock_check:
 # Rebuilds what changed up to the views, runs the sign-off command, then the
 # project's own scripts on the final database. Every step runs, and the
 # target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
 signoff: views
 	@failed=""; \
-	signoff run signoff/pseq.toml -j $(NUM_CORES) -D build=$(BUILD) --out build/signoff/pseq || failed="$$failed signoff"; \
+	signoff run signoff/pseq.toml -j $(NUM_CORES) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out build/signoff/pseq \
+	  || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan_shift || failed="$$failed scan_shift"; \
 	$(MAKE) --no-print-directory reset_x || failed="$$failed reset_x"; \
 	$(MAKE) --no-print-directory formal || failed="$$failed formal"; \

@@ -43,16 +43,12 @@ pseq_join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt/congestion_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
-# The kit's delay cells serve hold repair alone
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10
-set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-global_route -start_incremental
-pseq_join_fences
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt/congestion_repair_timing.rpt
+# Leave timing repair to the ECO
+# On the global route's wires every move re-routes its nets before the next
+# one: in run 9 the setup repair took 50 minutes and the hold repair had not
+# finished after 1 h 40 min. The tree stage repairs both on placement
+# estimates, and the ECO on the routed design repairs both on the sign-off
+# tool's extraction.
 
 # Report and save
 estimate_parasitics -global_routing

@@ -143,3 +143,25 @@ and the global router's overflow from run 6 on. Hold is the worst hold slack of 
      - 
      -
      - First sign-off reading of the routed design
+   * - 9, stopped
+     - 3915617, 4 lanes
+     - global route, stopped in its hold repair after 2 h 40 min
+     - -44.1 on the global route's estimate after its setup repair (-16.5 after the tree)
+     - -245
+     - -114.5 (estimate)
+     - 0
+     -
+     -
+     -
+     - Run 9, global-route repair time
+   * - 9
+     - 3915617, 4 lanes
+     - detailed routing (global route without timing repair)
+     - -191.5 on the global route's estimate (-16.5 after the tree)
+     - -26,502
+     - -114.5 (estimate)
+     - 0
+     - 0 in the detailed route after eight passes (28,647 after the first), 2 h 07 min at 12 threads
+     - 73,930 before fill
+     - 10,870 cells, 20,702 with macros
+     - Run 9, first full sign-off run

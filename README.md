@@ -17,42 +17,36 @@ ImageMagick.
 
 ## Targets and results
 
-The block is not signed off, and no full sign-off run (`make signoff`) has been made. Run 8 is
-routed with no detailed-routing violation; its ECO stage did not finish inside the session. A
-subset of the sign-off checks ran on run 8's routed database after fill, without the ECO's
-repairs (`runs/07_first_signoff.rst`). Figures come from run 8, built from the RTL of commit
-b19acc7 with the flow of commit edd7f92 (the fill step of commit dee42ad), unless the source says
-otherwise. Timing in the sign-off rows is the command's own, on extracted wires at SS, TT and FF
-with 5% derates (10% on the SRAMs), 27 ps of setup and 8 ps of hold uncertainty. Timing that rests
-on the SRAMs' typical-only views is an estimate.
+The block is not signed off. Run 9 (`runs/08_full_pass.rst`) took the design from a clean build
+folder through every stage to a routed database with no detailed-routing violation, and the
+sign-off command then ran in full (every check, both modes, SS, TT and FF) on that routed
+database after fill and GDS, before the ECO's repairs. Figures come from that run, built from the
+RTL of commit 3915617 with the flow of commit 9424c8f, unless the source says otherwise. Timing
+in the sign-off rows is the command's own, on its extraction at SS, TT and FF with 5% derates (10%
+on the SRAMs), 27 ps of setup and 8 ps of hold uncertainty. Timing that rests on the SRAMs'
+typical-only views is an estimate.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| setup, func | no negative slack at SS, TT, FF | SS -61.2 ps (lane 1's first multiplier stage, `second_turn` to `part_high`); TT and FF met | sign-off subset on run 8 routed |
+| setup, func | no negative slack at SS, TT, FF | SS -198.5 ps, 934 endpoints (`u_core_rst_sync` through the ring bridge's access start to the clock gate of `acc_wdata`); TT and FF met | run 9 sign-off, before the ECO |
 | setup, shift | no negative slack | met at every corner | same |
-| hold, func | no negative slack | SS +18.2 ps, TT +6.6 ps, FF -5.2 ps (SRAM input of `u_wgt_store0`) | same |
-| hold, shift | no negative slack | SS -137.2 ps, TT -110.0 ps, FF -100.4 ps (ring-to-core data paths) | same |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 232 pins over 320 ps slew at SS, worst 458 ps on a clock gate's `SE` | same, `electrical` |
-| placement, macros, grid, structure, crossings, LVS, parasitics, corners | pass | pass | same |
+| hold, func and shift | no negative slack | SS -58.4 ps, TT -67.1 ps, FF -71.7 ps (4, 14 and 155 endpoints), worst on a scan input in `gen_ch[4].u_env`, whose gated clock branch has one leaf net of 42 fF | same |
+| slew | Liberty's limit, 320 ps | 20 pins over at SS (worst 407.5 ps, in `u_reg_bus`), 8 at TT, 45 at FF | same, `electrical` |
+| ECO on the sign-off extraction | | setup -198.5 to -40.2 ps (TNS -30,957 to -769 ps), hold -71.7 to +5.0 ps, 11 slew misses buffered; its routing was still running at the end of the session | run 9, `flow/eco.tcl` |
+| structure, crossings, equivalence, placement, grid, LVS, parasitics, corners | pass | pass | run 9 sign-off |
 | antennas | no violation | N/A: the kit has no antenna rules | same |
-| sdc, constrained, exceptions | pass | pass | same |
-| clocks | built tree, clock-pin slew, port registers near the mean | FAIL, 14 of 16 items; the two failing items were not read before the session ended | same |
-| routing, DRC | pass | not finished: still running when the session ended | same |
-| power, IR drop | 3% per rail | not run | |
-| detailed routing | no violation | 0 after six passes (29,902 after the first), 2 h 48 min at eight threads | run 8, `flow/droute.tcl` |
-| global routing | no overflow | 0, 21% of tracks in use | run 8 |
-| port registers | within 30 ps of the mean clock arrival | missed at SS: 33.9 ps early (`part_high` of lane 5); 24.4 ps at TT, 19.5 ps at FF | run 8 after global routing, `flow/check_clock.tcl` with wires estimated from placement |
-| insertion delay | 444 ps at most (half a period) | core clock 398.4 ps at SS, 311.4 at TT, 263.7 at FF; ring clock 211.3 at SS | run 8, same |
+| detailed routing | no violation | 0 after eight passes (28,647 after the first), 2 h 07 min at 12 threads | run 9, `flow/droute.tcl` |
+| global routing | no overflow | 0, 20.6% of tracks in use | run 9 |
 | readout throughput | 2.0 cycles a sample at most | 2.0 | bench, workload run |
 | feedback latency | 12 cycles at most | 12 | bench, workload run |
-| SLVT share | 32% of cells at most | 24.8% (18,688 of 75,440) | run 8, `check_floorplan.py` on the global-routed database |
-| fenced frame region | 15% of the core at most, every cell inside | 11.8%, 12,755 cells, none outside | run 8, same |
-| starting utilization | 56% | 56.04% | run 8 floorplan |
-| outline | 4:3, long edges east and west | core 161.35 x 215.19 um at this build; 167.076 x 222.750 um by the rule at freeze (below) | run 8, `make outline` on the global-routed database |
-| size | about 50,000 placed cells (estimate) | 75,440 cells and 7,468 taps after global routing, 68,439 synthesized | run 8 |
-| scan | eight chains within 10% | 8 chains of 1,336 to 1,337 flops; the shift simulation passes on run 8's global-routed database after fill | `tests/scan/scan_shift.py` |
+| SLVT share | 32% of cells at most | 23.0% (16,985 of 73,930) | run 9, `check_floorplan.py` on the global-routed database |
+| fenced frame region | 15% of the core at most, every cell inside | 11.9%, 12,766 cells, none outside | run 9, same |
+| starting utilization | 56% | 56% | run 9 floorplan |
+| outline | 4:3, long edges east and west | core 166.536 x 221.940 um and die 168.696 x 224.100 um (37,805 um2) by the rule at freeze (below) | run 9, `make outline` on the global-routed database |
+| size | about 50,000 placed cells (estimate) | 73,930 cells after global routing, 67,935 synthesized | run 9 |
+| scan | eight chains within 10% | 8 chains of 1,338 to 1,339 flops | run 9, `check_floorplan.py` |
 | reset | no unknown output after reset | none in 2,000 cycles | `make reset_x` |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants` after the frames run's new trials |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 100% lines, 99.75% branches (one exclusion) | `signoff --only coverage` |
 
 ## What is closed and what is open
@@ -61,49 +55,47 @@ Closed at this commit:
 
 - The specification, interface and integration notes, the review record and the reference model.
 - The full-size RTL (four lanes) and its self-checking testbench, with coverage and mutants in CI.
-  The one surviving control mutant (`'!freed[second]'` stuck at 1 in `seq_channel`) is argued
-  unobservable, and `make formal` proves the head-place property the argument rests on
-  (`tb/formal/README.rst` says what the proof does not cover).
-- Constraints for the functional and shift modes, and the flow through detailed routing:
-  synthesis, floorplan, global placement with scan, placement, clock tree, global and detailed
-  routing, each a script that saves its database, run in full in run 8 with no routing
-  violation.
+  The lanes' multiplier operands are registered a cycle ahead at the same latency, which took
+  the lanes off the list of failing setup paths. The testbench passes from random and all-ones
+  starts, on the RTL and on the synthesized netlist (sign-off's `gatesim`). The one surviving
+  control mutant (`'!freed[second]'` stuck at 1 in `seq_channel`) is argued unobservable, and
+  `make formal` proves the head-place property the argument rests on (`tb/formal/README.rst`
+  says what the proof does not cover).
+- Constraints for the functional and shift modes. In shift mode, hold from the ring node's flops
+  to the core flops' `D` pins is cut, since `scan_en` holds every scan flop on its scan input;
+  shift-mode hold from the ring is met in run 9.
+- The flow to GDS: synthesis, floorplan, global placement with scan, placement, clock tree, global
+  and detailed routing, ECO, fill and GDS, each a script that saves its database. Run 9 routed
+  with no violation, and its routed database went through the whole sign-off command.
 - The project's own checks: scan shift simulation, four-state reset simulation, head-place proof,
   port-register skew and insertion delay, and the floorplan and scan check. Each was seen to fail
   on a bad input: the first three in their READMEs, the clock check on run 5's tree
   (`runs/05_clock_tree.rst`), the floorplan check in the previous release's record.
+- The outline for RTL freeze, by the floorplan's rule (cells and macros over 56%, 3:4) from run
+  9's 73,930 cells after global routing: core 166.536 x 221.940 um, die 168.696 x 224.100 um,
+  die area 37,805 um2, to be fixed as the goal `die_area_um2`. From here an RTL change needs a
+  reason from a report, a review or a failing test.
 
 Open:
 
-- The ECO stage (`flow/eco.tcl`) has not finished a run: its first stopped on a locked cell that
-  fence joining moved, its second on congestion at the end of its incremental global route, and
-  its third was still routing when the session ended. Its `repair_design` also ran on wire-load
-  models ("EST-0027"), so it must estimate from the global route or read the extracted SPEF.
-- Shift-mode hold: the ring-to-core data paths miss by up to 137 ps, since no stage repairs or
-  constrains hold in shift mode, where `scan_en` deselects those `D` pins.
-- Functional hold at FF: SRAM inputs miss their 50 ps hold by up to 5.2 ps (the report lists the
-  worst five paths, all at `u_wgt_store0`).
-- Slew: 232 pins over the 320 ps limit at SS after routing, 80 of them clock gates' `SE` pins.
-- `make finish`, the views and `make signoff` have not run on a routed design; the figures above
-  come from the hand-made fill of `runs/07_first_signoff.rst`. `signoff/pending` holds only the
-  one miss of the project's own scripts (port-register skew at SS); the sign-off checks' misses
-  are in the table above and will be listed there from the first full run.
-- Setup at SS: -61.2 ps in the sign-off's timing at the lane's first multiplier stage (OpenROAD's
-  own extraction gave +15.5 ps and the estimate after global routing -64.6 ps), where the operand
-  select fans out ahead of the multiplier; an RTL fix that registers the selected operands a
-  cycle earlier is planned but not made.
-- Port-register skew at SS: a lane's `part_high` registers arrive 33.9 ps before the mean (limit
-  30 ps) in `flow/check_clock.tcl`, although the tree stage's own rounds, which measure late
-  arrivals before legalization, left none more than 15 ps early.
-- The outline for RTL freeze, by the floorplan's rule (cells and macros over 56%, 3:4) from run 8's
-  cells after global routing: core 167.076 x 222.750 um, die 169.236 x 224.910 um, die area
-  38,063 um2. The RTL is not frozen yet, since the lane's multiplier fix above is still to be
-  made; the outline is to be fixed as the goal `die_area_um2` with the routed cell count after
-  that fix.
+- The ECO stage's routing of its 2,098 changed nets was still running when the session ended,
+  so `make finish`, the views and `make signoff` have not run on a repaired database. The ECO's
+  repairs on the sign-off extraction are in the table above.
+- Setup at SS before the ECO: 934 endpoints, the worst from the synchronized core reset through
+  the ring bridge's `start` term (which reads `rst` directly) to the clock gate of `acc_wdata`.
+  The ECO brought it to -40.2 ps on its own reading; the ring bridge's `start` is the RTL
+  candidate if routed sign-off still misses there.
+- Hold at every corner before the ECO, worst at scan inputs in `gen_ch[4].u_env`, where one leaf
+  net of the gated `hold_clk` branch (`clkbuf_2_3_0_gen_ch[4].u_env/hold_clk`) carries 42 fF
+  and 113 ps after routing.
+- Slew: 20 pins over 320 ps at SS before the ECO (worst 407.5 ps in `u_reg_bus`).
+- Global-route repair: `flow/grt.tcl` repairs only slew and load, since timing repair on the
+  global route's wires re-routed after every move and did not finish (run 9); the ECO repairs
+  timing on the sign-off extraction instead.
+- Every miss of the sign-off run stands in `signoff/pending` with its figure.
 - The lane count: NUM_LANES is 4, so one instance reads out four of its eight qubits
   (`runs/01_first_synthesis.rst`).
-- CI takes about 40 minutes against an aim of 20, by run 8's stage times (synthesis 7 minutes,
-  global placement 20, placement 6).
+- CI took 22 minutes in its last run against an aim of 20.
 
 ## Running it
 

@@ -131,3 +131,115 @@ Diagnosis
   113 ps at FF. The capturing flops there are late by about 100 ps.
 - Slew: the margin in the global-route stage's ``repair_design`` took the count from 232 pins
   in run 8 to 20 at SS; the rest are data nets in the register bus and the frame register file.
+
+Later checks of the same run::
+
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    FAIL  clocks       14 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  coverage     4 of 4 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  power        4 of 4 items passed
+
+    fail slew/func/TT: 122.39 ps (at most 60), u_reg_bus/gen_hold[3].data_value[42]$_DFF_P_/CLK; 27 of 10712 pins over
+    fail slew/shift/TT: the same
+
+The two failing items of ``clocks``, unread in run 8, are the clock-pin slew at TT: 27 pins over
+the kit's 60 ps. The port-register item of ``clocks`` passes.
+
+Macro power for the drop analysis (the review record, R10), per instance from the power check's
+``power/instances.tsv`` over the workload window (72,521 to 75,843 ns). No ``power.macro_mw`` is
+set; every macro's figure comes from its Liberty and is above the 3 mW (256x128) and 2 mW (256x64)
+floors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - total (mW)
+     - internal (mW)
+     - leakage (mW)
+   * - u_cmd_table0
+     - fakeram_256x64
+     - 3.161
+     - 3.027
+     - 0.129
+   * - u_cmd_table1
+     - fakeram_256x64
+     - 3.162
+     - 3.027
+     - 0.129
+   * - u_env_store0
+     - fakeram_256x128
+     - 3.170
+     - 3.027
+     - 0.129
+   * - u_env_store1
+     - fakeram_256x128
+     - 3.163
+     - 3.027
+     - 0.129
+   * - u_env_store2
+     - fakeram_256x128
+     - 3.168
+     - 3.028
+     - 0.129
+   * - u_env_store3
+     - fakeram_256x128
+     - 3.165
+     - 3.027
+     - 0.129
+   * - u_wgt_store0
+     - fakeram_256x128
+     - 3.228
+     - 3.039
+     - 0.129
+   * - u_wgt_store1
+     - fakeram_256x128
+     - 3.294
+     - 3.040
+     - 0.129
+
+The project's own clock check on the same database and the sign-off tool's SPEF
+(``make clock_check CLOCK_ODB=build/pre/final/pseq.odb CLOCK_PARASITICS=build/signoff/pre/parasitics``)::
+
+    FAIL ss core_clk: port register +32.8 ps from the mean at gen_ch[6].u_channel/gen_slot[0].word_value[42]$_DFF_P_/CLK (limit 30, 936 port registers)
+    PASS ss core_clk: insertion delay 404.3 ps (limit 444)
+    PASS ss ring_clk: 34 port registers within 3.4 ps of the mean (limit 30)
+    PASS ss ring_clk: insertion delay 207.8 ps (limit 444)
+    PASS tt core_clk: 936 port registers within 24.2 ps of the mean (limit 30)
+    PASS tt core_clk: insertion delay 313.8 ps (limit 444)
+    PASS ff core_clk: 936 port registers within 20.9 ps of the mean (limit 30)
+    PASS ff core_clk: insertion delay 273.2 ps (limit 444)
+
+The ring clock passes at TT and FF too (165.2 and 141.6 ps of insertion).
+
+ECO
+---
+
+``make eco`` first ran the sign-off extraction on the routed database (``signoff run --only
+parasitics -D stage=route``), then ``flow/eco.tcl`` read its SS and FF SPEF and repaired:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - before
+     - after
+   * - ``repair_design``
+     - 11 slew misses
+     - 10 buffers, 0 misses on its reading
+   * - ``repair_timing -setup``
+     - WNS -198.5 ps, TNS -30,957 ps, 934 endpoints
+     - WNS -40.2 ps, TNS -769 ps, 43 endpoints; 633 cells resized, 77 cloned, 10 buffers
+   * - ``repair_timing -hold`` (margin 5 ps)
+     - -71.7 ps, 350 endpoints
+     - +5.0 ps; 319 delay cells
+
+The worst setup path after repair ends at ``gen_ch[0].u_env/duc_sample[19]``. The repairs left
+8,417 cells free to move and 2,098 nets to route again. Its detailed route had reached 30% of
+its first pass (2,371 violations there) after 10 minutes when it was stopped at the end of the
+session, so the repaired database was neither finished nor signed off. Its figures above are
+OpenROAD's on the sign-off SPEF, with the changed nets' new wires not yet extracted.

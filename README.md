@@ -9,11 +9,11 @@ flat on ASAP7 at 1.125 GHz (889 ps, SS, 0.63 V, 100 C) with eight kit SRAM macro
 
 ![Routed PSEQ](doc/pseq_layout.png)
 
-The picture shows run 8 after detailed routing and fill, without the power grid: the weight
-stores at the west edge, the command tables and the fenced frame region in the centre, and the
-envelope stores in two columns facing the east pins. It was written with OpenROAD's `save_image`
-from the filled routed database of `runs/07_first_signoff.rst` and scaled to 420 pixels wide with
-ImageMagick.
+The picture shows run 9 after detailed routing and fill, before its ECO, without the power grid:
+the weight stores and lanes at the west edge, the command tables and the fenced frame region in
+the centre, and the envelope stores in two columns facing the east pins. It was written with
+OpenROAD's `save_image` (as in `flow/report_final.tcl`) from the filled routed database of
+`runs/08_full_pass.rst` and scaled to 420 pixels wide with ImageMagick.
 
 ## Targets and results
 

@@ -119,9 +119,9 @@ ends with a line of the form `6 passed, 0 failed`. Other targets:
 | `make gplace` | global placement and scan stitching |
 | `make place` | timing repair, legalization, placed timing report and picture |
 | `make cts` | clock trees, port-register balancing, setup repair at SS and hold repair at FF |
-| `make grt` | global routing and repair on its wires |
+| `make grt` | global routing and slew and load repair on its wires |
 | `make route` | detailed routing |
-| `make eco` | repair on extracted wires and routing of the changed nets |
+| `make eco` | sign-off extraction of the routed design, repair on it and routing of the changed nets |
 | `make finish` | fill, final database, netlist, DEF, GDS, routed timing report and picture |
 | `make views` | LEF, Liberty at SS and FF, netlists, SPEF and SDC in `build/pseq/views` |
 | `make signoff` | all of the above as needed, then `signoff run` and the project's own scripts |
@@ -134,7 +134,8 @@ ends with a line of the form `6 passed, 0 failed`. Other targets:
 | `make early` | `signoff run --early` on the placed database |
 
 A stage runs again only when the content of its inputs changes. Build output goes to `build/`.
-The flow runs at eight threads (`NUM_CORES`); results repeat exactly only at a fixed count.
+The flow runs at eight threads (`NUM_CORES`), and detailed routing and the ECO at twelve
+(`ROUTE_CORES`); results repeat exactly only at a fixed count.
 
 ## Documents
 

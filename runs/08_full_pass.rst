@@ -243,3 +243,29 @@ The worst setup path after repair ends at ``gen_ch[0].u_env/duc_sample[19]``. Th
 its first pass (2,371 violations there) after 10 minutes when it was stopped at the end of the
 session, so the repaired database was neither finished nor signed off. Its figures above are
 OpenROAD's on the sign-off SPEF, with the changed nets' new wires not yet extracted.
+
+The rest of the run::
+
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 75 of the die's 374 windows; --seed draws others
+            note: 37274 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  rtl          6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       6 of 7 items passed
+            fail listed: 12 figures are not in runs/signoff.csv (--record writes them)
+    SIGNOFF FAIL pseq (not signed off): 25 passed; failed: slack, clocks, electrical, record;
+            not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures of the run: power 41.9 mW at TT over the workload window (internal 34.6, switching 6.0,
+leakage 1.4, clock 5.9, macros 25.5), IR drop 2.39% (16.7 mV), wirelength 585,531 um, die area
+35,472 um2 at this build, mean core clock arrival 323.2 ps at SS, clock skew 133.6 ps.
+
+Not run or not finished: ``runs/signoff.csv`` was not recorded from this scratch reading; the
+ECO's routing, ``make finish``, the views and ``make signoff`` on the repaired database; the scan
+shift simulation (``make scan_shift``) on run 9's final netlist.

@@ -20,7 +20,8 @@ OpenROAD's `save_image` (as in `flow/report_final.tcl`) from the filled routed d
 The block is not signed off. Run 9 (`runs/08_full_pass.rst`) took the design from a clean build
 folder through every stage to a routed database with no detailed-routing violation, and the
 sign-off command then ran in full (every check, both modes, SS, TT and FF) on that routed
-database after fill and GDS, before the ECO's repairs. Figures come from that run, built from the
+database after fill and GDS, before the ECO's repairs. Its verdict was SIGNOFF FAIL: 25 checks
+passed, 5 were not applicable, and slack, clocks, electrical and record failed. Figures come from that run, built from the
 RTL of commit 3915617 with the flow of commit 9424c8f, unless the source says otherwise. Timing
 in the sign-off rows is the command's own, on its extraction at SS, TT and FF with 5% derates (10%
 on the SRAMs), 27 ps of setup and 8 ps of hold uncertainty. Timing that rests on the SRAMs'
@@ -33,7 +34,14 @@ typical-only views is an estimate.
 | hold, func and shift | no negative slack | SS -58.4 ps, TT -67.1 ps, FF -71.7 ps (4, 14 and 155 endpoints), worst on a scan input in `gen_ch[4].u_env`, whose gated clock branch has one leaf net of 42 fF | same |
 | slew | Liberty's limit, 320 ps | 20 pins over at SS (worst 407.5 ps, in `u_reg_bus`), 8 at TT, 45 at FF | same, `electrical` |
 | ECO on the sign-off extraction | | setup -198.5 to -40.2 ps (TNS -30,957 to -769 ps), hold -71.7 to +5.0 ps, 11 slew misses buffered; its routing was still running at the end of the session | run 9, `flow/eco.tcl` |
-| structure, crossings, equivalence, placement, grid, LVS, parasitics, corners | pass | pass | run 9 sign-off |
+| structure, crossings, equivalence, placement, grid, routing, LVS, DRC, parasitics, corners, macros | pass | pass; DRC ran the deck on 75 of the die's 374 windows, and 37,274 markers in 17 rules that stock blocks also break are not judged | run 9 sign-off |
+| clock-pin slew | 60 ps at TT | 27 of 10,712 pins over, worst 122.4 ps (`u_reg_bus`), in both modes | same, `clocks` |
+| port registers | within 30 ps of the mean clock arrival | sign-off's `clocks` item passes (32.9 ps by its own figure `port_skew_ns`); the own check misses at SS, 32.8 ps late at `gen_ch[6].u_channel`, and passes at TT (24.2) and FF (20.9) | same; `make clock_check` on its SPEF |
+| insertion delay | 444 ps at most (half a period) | core clock 404.3 ps at SS, 313.8 at TT, 273.2 at FF; ring clock 207.8 at SS | `make clock_check`, same |
+| gate-level simulation | every test from random and all-ones starts | 22 of 22 items, synthesized and final netlists | same, `gatesim` |
+| power, IR drop | drop at most 3% | 41.9 mW in the workload window at TT (macros 25.5 mW, each 3.16 to 3.29 mW), drop 2.39% (16.7 mV) from the assumed bump array | same, `power` and `ir` |
+| sdc, constrained, exceptions | pass | pass | same |
+| record | main figures within 2% of `runs/signoff.csv` | FAIL: no file yet (see Open) | same |
 | antennas | no violation | N/A: the kit has no antenna rules | same |
 | detailed routing | no violation | 0 after eight passes (28,647 after the first), 2 h 07 min at 12 threads | run 9, `flow/droute.tcl` |
 | global routing | no overflow | 0, 20.6% of tracks in use | run 9 |
@@ -92,7 +100,11 @@ Open:
 - Global-route repair: `flow/grt.tcl` repairs only slew and load, since timing repair on the
   global route's wires re-routed after every move and did not finish (run 9); the ECO repairs
   timing on the sign-off extraction instead.
-- Every miss of the sign-off run stands in `signoff/pending` with its figure.
+- Every miss of the sign-off run stands in `signoff/pending` with its figure. The run read no
+  pending row, since they were written after it started.
+- `runs/signoff.csv` does not exist yet, so `record` fails. It is to be written with
+  `make signoff SIGNOFF_FLAGS=--record` on the first repaired database, not from the scratch
+  reading before the ECO.
 - The lane count: NUM_LANES is 4, so one instance reads out four of its eight qubits
   (`runs/01_first_synthesis.rst`).
 - CI took 22 minutes in its last run against an aim of 20.

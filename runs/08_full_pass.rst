@@ -267,5 +267,8 @@ leakage 1.4, clock 5.9, macros 25.5), IR drop 2.39% (16.7 mV), wirelength 585,53
 35,472 um2 at this build, mean core clock arrival 323.2 ps at SS, clock skew 133.6 ps.
 
 Not run or not finished: ``runs/signoff.csv`` was not recorded from this scratch reading; the
-ECO's routing, ``make finish``, the views and ``make signoff`` on the repaired database; the scan
-shift simulation (``make scan_shift``) on run 9's final netlist.
+ECO's routing, ``make finish``, the views and ``make signoff`` on the repaired database.
+
+The scan shift simulation on the same filled database (``make scan_shift BUILD=build/pre
+SCAN_ODB=build/pre/final/pseq.odb``) passed: every one of the eight chains returned its pattern
+after 1,338 or 1,339 cycles, inverted, from zeros, ones and a random start (127 s).

@@ -52,7 +52,7 @@ typical-only views is an estimate.
 | starting utilization | 56% | 56% | run 9 floorplan |
 | outline | 4:3, long edges east and west | core 166.536 x 221.940 um and die 168.696 x 224.100 um (37,805 um2) by the rule at freeze (below) | run 9, `make outline` on the global-routed database |
 | size | about 50,000 placed cells (estimate) | 73,930 cells after global routing, 67,935 synthesized | run 9 |
-| scan | eight chains within 10% | 8 chains of 1,338 to 1,339 flops | run 9, `check_floorplan.py` |
+| scan | eight chains within 10% | 8 chains of 1,338 to 1,339 flops; the shift simulation passes on run 9's filled routed database | run 9, `check_floorplan.py`, `make scan_shift` |
 | reset | no unknown output after reset | none in 2,000 cycles | `make reset_x` |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 100% lines, 99.75% branches (one exclusion) | `signoff --only coverage` |

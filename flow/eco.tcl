@@ -49,7 +49,110 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-repair_design
+
+# Clock nets with a slow edge
+# In run 9, sign-off read a 264 ps edge at SS on one gated branch net whose
+# four loads lie within 30 um of its driver: its wire had run round the
+# crowded middle of the core on M5 and M6, and the branch's late clock gave
+# the worst hold miss. A few leaf nets had 60 to 125 ps at their clock pins
+# (the limit at TT is 60). Each clock net whose worst load edge exceeds
+# 55 ps here gets the next stronger buffer as its driver, and its wires
+# are taken off below so that the router lays it again.
+set clock_reroute {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set driver NULL
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      error "no timing pin for [[$iterm getInst] getName] on clock net [$net getName]"
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= 55.0 || $driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  puts [format "Slow clock net %s: %.1f ps, driver %s" [$net getName] $worst $master]
+  if {$master eq "BUFx12_ASAP7_75t_SL"} {
+    $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  }
+  lappend clock_reroute $net
+}
+
+# Late port registers
+# The port budgets count from the core clock's mean arrival at its
+# registers, and the port registers stand within 30 ps of it. In run 9 one
+# output register arrived 32.8 ps after the mean at SS on the sign-off
+# extraction. The leaf driver of each port register more than 25 ps late
+# here gets the next stronger buffer, and its net is laid again below.
+# Port registers are found as in flow/check_clock.tcl.
+set core_pins [all_registers -clock_pins -edge_triggered -clock core_clk]
+set sum 0.0
+foreach pin $core_pins {
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+}
+set core_mean [expr {$sum / [llength $core_pins]}]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {core_rst_n ring_rst_n scan_en}} {
+    lappend data_inputs $port
+  }
+}
+set port_pins {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path endpoint]] \
+      -filter "is_clock==1"] {
+    dict set port_pins [get_full_name $pin] $pin
+  }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 100] {
+  set start [get_property $path startpoint]
+  if {[get_ports -quiet [get_full_name $start]] ne ""} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock==1"] {
+    dict set port_pins [get_full_name $pin] $pin
+  }
+}
+set late_count 0
+foreach pin $core_pins {
+  if {![dict exists $port_pins [get_full_name $pin]]} {
+    continue
+  }
+  set offset [expr {[get_property $pin arrival_max_rise] - $core_mean}]
+  if {$offset <= 25.0} {
+    continue
+  }
+  incr late_count
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    error "no driver on the clock net of [get_full_name $pin]"
+  }
+  set driver [$output getInst]
+  puts [format "Late port register %s: %+.1f ps from the mean, leaf driver %s" \
+    [get_full_name $pin] $offset [[$driver getMaster] getName]]
+  if {[[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_SL"} {
+    $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    lappend clock_reroute $net
+  }
+}
+puts [format "Core clock mean arrival %.1f ps; %d of %d port registers more than 25 ps late" \
+  $core_mean $late_count [dict size $port_pins]]
+puts "Clock nets to route again: [llength $clock_reroute]"
+
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_buffer_removal
 # The kit's delay cells serve hold repair alone
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
@@ -75,6 +178,9 @@ foreach inst $locked {
 # A net keeps its old wires through the repair, so a net on a new, resized
 # or moved cell, or one that repair split, is routed again from scratch.
 set changed {}
+foreach net $clock_reroute {
+  dict set changed [$net getName] $net
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]
@@ -100,12 +206,7 @@ puts "ECO nets to route again: [dict size $changed]"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco/congestion.rpt
 
 # Route the changed nets
-detailed_route \
-  -output_drc $build_dir/eco/drc.rpt -verbose 1
-check_antennas -report_file $build_dir/eco/antenna.rpt
-if {![design_is_routed]} {
-  write_db $build_dir/eco/pseq_failed.odb
-  error "the design has unrouted nets"
-}
-global_connect
-write_db $build_dir/eco/pseq.odb
+# The repaired, legalized database is kept, so that the routing can be
+# run again alone (flow/eco_route.tcl) without the repairs.
+write_db $build_dir/eco/pseq_unrouted.odb
+source $flow_dir/eco_route.tcl

@@ -1,0 +1,77 @@
+# PSEQ ECO routing of the changed nets
+
+# Sourced by flow/eco.tcl after its repairs. Run alone, it reads the
+# repaired database that flow/eco.tcl kept before routing:
+#   PSEQ_BUILD=build/pseq openroad -no_init -threads 12 -exit flow/eco_route.tcl
+if {![info exists block]} {
+  set build_dir build/pseq
+  if {[info exists ::env(PSEQ_BUILD)]} {
+    set build_dir $::env(PSEQ_BUILD)
+  }
+  set flow_dir [file dirname [info script]]
+  read_db $build_dir/eco/pseq_unrouted.odb
+  source $flow_dir/corners.tcl
+  set ::clock_tree_built 1
+  read_sdc constraints/pseq_func.sdc
+  source $platform_dir/setRC.tcl
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set_routing_layers -signal M2-M7 -clock M5-M7
+}
+
+# The detailed route on a routed database can stop with DRT-1231, a pin
+# without an access point, on a net that the repair did not touch: run 10's
+# first ECO stopped so 20 minutes in, at the scan enable pin of a flop in
+# u_frame_rf. The wires of every net on that pin's cell are then taken off
+# too, and the route runs again, up to four times in all. Pins that an
+# earlier run named may be given in PSEQ_ECO_UNROUTE_PINS (space-separated),
+# whose cells' nets are then taken off before the first attempt.
+proc pseq_unroute_cell_of_pin {block pin} {
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no cell $inst_name for the pin $pin that DRT-1231 names"
+  }
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "Wires taken off $count nets of [$inst getName] for DRT-1231 at $pin"
+}
+if {[info exists ::env(PSEQ_ECO_UNROUTE_PINS)]} {
+  foreach pin [regexp -all -inline {\S+} $::env(PSEQ_ECO_UNROUTE_PINS)] {
+    pseq_unroute_cell_of_pin $block $pin
+  }
+}
+set attempt 1
+while {[catch {tee -variable drt_log [list detailed_route -output_drc $build_dir/eco/drc.rpt \
+    -verbose 1]} message]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
+  if {$attempt >= 4 || [llength $pins] == 0} {
+    error "detailed route failed on attempt $attempt: $message"
+  }
+  foreach {line pin} $pins {
+    pseq_unroute_cell_of_pin $block $pin
+  }
+  incr attempt
+  puts "Detailed route attempt $attempt"
+}
+check_antennas -report_file $build_dir/eco/antenna.rpt
+if {![design_is_routed]} {
+  write_db $build_dir/eco/pseq_failed.odb
+  error "the design has unrouted nets"
+}
+global_connect
+write_db $build_dir/eco/pseq.odb

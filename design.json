@@ -13,6 +13,7 @@
             "rtl/ring_node.sv",
             "rtl/ro_lane.sv",
             "rtl/ro_window.sv",
+            "rtl/rst_copy.sv",
             "rtl/seq_channel.sv",
             "rtl/seq_fetch.sv",
             "rtl/seq_timer.sv",

@@ -83,7 +83,9 @@ Clocks and resets
    * - ``core_rst_n``, ``ring_rst_n``
      - south
      - Active low, asynchronous at the pin. Each is synchronized in its own domain, so its
-       clock must run while the reset is asserted and for three cycles after it is released.
+       clock must run while the reset is asserted and after it is released: four cycles of
+       ``core_clk`` for ``core_rst_n`` (which also passes each unit's reset register) and
+       three of ``ring_clk`` for ``ring_rst_n``.
 
 Either reset can be asserted alone. "PSEQ interface" says what the other domain sees.
 

@@ -161,11 +161,16 @@ Everything runs on ``core_clk`` except the ring node, which runs on ``ring_clk``
 are asynchronous, and ring accesses cross to the core through a request and acknowledge handshake.
 
 Each reset pin passes through a two-flop synchronizer in its own clock and acts synchronously
-behind it, both when it is asserted and when it is released. For the core, let edge E be the
-first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled high. The core is in reset
-through edge E + 1, and edge E + 2 is its first edge of normal operation. Inputs present in
-cycle E + 1 are the first that the core takes. After ``core_rst_n`` is sampled low, the core is
-in reset from the second edge that follows. The ring node behaves the same way in ``ring_clk``.
+behind it, both when it is asserted and when it is released. Behind the core's synchronizer,
+each unit of the core takes the reset from a register of its own, so that all units change
+state on the same edge. For the core, let edge E be the first rising edge of ``core_clk`` at
+which ``core_rst_n`` is sampled high. The core is in reset through edge E + 2, and edge E + 3 is
+its first edge of normal operation. Inputs present in cycle E + 2 are the first that the core
+takes. After ``core_rst_n`` is sampled low, the core is in reset from the third edge that
+follows. The ring node has no such register: with edge E the first rising edge of ``ring_clk``
+at which ``ring_rst_n`` is sampled high, it is in reset through edge E + 1, edge E + 2 is its
+first edge of normal operation, and after ``ring_rst_n`` is sampled low it is in reset from the
+second edge that follows.
 
 Reset of the core alone
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -103,7 +103,8 @@ Units
        for posted store writes
 
 The wrappers ``sram_256x128``, ``sram_256x64``, ``clock_gate`` and ``sync_2ff`` hold the macros,
-the kit's clock gate and the synchronizers. Every other module is plain logic.
+the kit's clock gate and the synchronizers, and ``rst_copy`` holds one unit's copy of the core
+reset. Every other module is plain logic.
 
 Memories
 --------
@@ -141,7 +142,9 @@ Clocks, resets and modes
 asynchronous to it. The ring crossing uses a four-phase handshake with two-flop synchronizers on
 the request and the acknowledge, and the address and data are held stable while the request is
 open. ``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pin. Each passes
-through a two-flop synchronizer in its own clock and acts as a synchronous reset. No flop in the
+through a two-flop synchronizer in its own clock and acts as a synchronous reset. Behind the
+core's synchronizer each unit takes the reset from a register of its own (``rst_copy``), one
+core cycle later, so that no reset net spans the core and all units leave reset together. No flop in the
 design has an asynchronous reset or set. What a reset of each domain alone does is given in
 "PSEQ interface", section Clocks and resets.
 

@@ -40,6 +40,18 @@ module pseq #(
   // Resets
   logic                core_rst_n_sync;
   logic                ring_rst_n_sync;
+  logic                rst_ring_bridge;
+  logic                rst_reg_bus;
+  logic                rst_timer;
+  logic                rst_window0;
+  logic                rst_window1;
+  logic                rst_router;
+  logic                rst_fetch0;
+  logic                rst_fetch1;
+  logic                rst_frame_rf;
+  logic                rst_pulse_issue0;
+  logic                rst_pulse_issue1;
+  logic                rst_phase_update;
   logic                rst;
   logic                ring_rst;
 
@@ -223,6 +235,24 @@ module pseq #(
   assign rst = ~core_rst_n_sync;
   assign ring_rst = ~ring_rst_n_sync;
 
+  // Local copies of the core reset
+  // Each unit takes its reset from a copy of its own, one core cycle after
+  // the synchronizer (see rst_copy), so that every unit leaves reset in the
+  // same cycle and no reset net crosses the core. Units inside the generate
+  // loops below take theirs there.
+  rst_copy u_rst_ring_bridge (.clk (core_clk), .d (rst), .q (rst_ring_bridge));
+  rst_copy u_rst_reg_bus (.clk (core_clk), .d (rst), .q (rst_reg_bus));
+  rst_copy u_rst_timer (.clk (core_clk), .d (rst), .q (rst_timer));
+  rst_copy u_rst_window0 (.clk (core_clk), .d (rst), .q (rst_window0));
+  rst_copy u_rst_window1 (.clk (core_clk), .d (rst), .q (rst_window1));
+  rst_copy u_rst_router (.clk (core_clk), .d (rst), .q (rst_router));
+  rst_copy u_rst_fetch0 (.clk (core_clk), .d (rst), .q (rst_fetch0));
+  rst_copy u_rst_fetch1 (.clk (core_clk), .d (rst), .q (rst_fetch1));
+  rst_copy u_rst_frame_rf (.clk (core_clk), .d (rst), .q (rst_frame_rf));
+  rst_copy u_rst_pulse_issue0 (.clk (core_clk), .d (rst), .q (rst_pulse_issue0));
+  rst_copy u_rst_pulse_issue1 (.clk (core_clk), .d (rst), .q (rst_pulse_issue1));
+  rst_copy u_rst_phase_update (.clk (core_clk), .d (rst), .q (rst_phase_update));
+
   // Register ring node and crossing
   ring_node u_ring_node (
     .clk            (ring_clk),
@@ -246,7 +276,7 @@ module pseq #(
 
   ring_bridge u_ring_bridge (
     .clk           (core_clk),
-    .rst           (rst),
+    .rst           (rst_ring_bridge),
     .scan_en       (scan_en),
     .req           (node_req),
     .req_write     (node_req_write),
@@ -274,7 +304,7 @@ module pseq #(
     .NUM_LANES (NUM_LANES)
   ) u_reg_bus (
     .clk              (core_clk),
-    .rst              (rst),
+    .rst              (rst_reg_bus),
     .scan_en          (scan_en),
     .acc_valid        (acc_valid),
     .acc_write        (acc_write),
@@ -338,7 +368,7 @@ module pseq #(
 
   seq_timer u_timer (
     .clk           (core_clk),
-    .rst           (rst),
+    .rst           (rst_timer),
     .scan_en       (scan_en),
     .sync_pin      (nbr_timer_sync),
     .busy          (busy),
@@ -359,9 +389,12 @@ module pseq #(
 
   // Step from the last built lane of feedline 0 to lane 4
   for (genvar k = 0; k < 8; k = (k % 4 == LANES_PER_FEEDLINE - 1) ? k + 1 + LANES_SKIPPED : k + 1) begin : gen_lane
+    logic rst_lane;
+    rst_copy u_rst_lane (.clk (core_clk), .d (rst), .q (rst_lane));
+
     ro_lane u_lane (
       .clk          (core_clk),
-      .rst          (rst),
+      .rst          (rst_lane),
       .scan_en      (scan_en),
       .ddc_sample   (ddc_sample[24 * k +: 24]),
       .ddc_strobe   (ddc_strobe[k]),
@@ -407,7 +440,7 @@ module pseq #(
     .BUILT_LANES (LANES_PER_FEEDLINE)
   ) u_window0 (
     .clk          (core_clk),
-    .rst          (rst),
+    .rst          (rst_window0),
     .acq_req      (acquire_req_line[0]),
     .acq_payload  (acquire_payload),
     .acq_grant    (acquire_grant_line[0]),
@@ -438,7 +471,7 @@ module pseq #(
     .BUILT_LANES (LANES_PER_FEEDLINE)
   ) u_window1 (
     .clk          (core_clk),
-    .rst          (rst),
+    .rst          (rst_window1),
     .acq_req      (acquire_req_line[1]),
     .acq_payload  (acquire_payload),
     .acq_grant    (acquire_grant_line[1]),
@@ -488,7 +521,7 @@ module pseq #(
   // Result router
   res_router u_router (
     .clk           (core_clk),
-    .rst           (rst),
+    .rst           (rst_router),
     .lane_result   (result),
     .lane_fresh    (fresh),
     .nbr_result_in (nbr_result_in),
@@ -503,11 +536,16 @@ module pseq #(
   for (genvar c = 0; c < 8; c++) begin : gen_ch
     assign load_to[c] = load_valid[c / 4] & (load_channel[c / 4] == 2'(c % 4));
 
+    logic rst_channel;
+    logic rst_env;
+    rst_copy u_rst_channel (.clk (core_clk), .d (rst), .q (rst_channel));
+    rst_copy u_rst_env (.clk (core_clk), .d (rst), .q (rst_env));
+
     seq_channel #(
       .NUM_LANES (NUM_LANES)
     ) u_channel (
       .clk             (core_clk),
-      .rst             (rst),
+      .rst             (rst_channel),
       .scan_en         (scan_en),
       .timer           (timer[27:0]),
       .timer_ahead     (timer_ahead),
@@ -563,7 +601,7 @@ module pseq #(
     // Envelope channel and its share of the east bus
     env_channel u_env (
       .clk           (core_clk),
-      .rst           (rst),
+      .rst           (rst_env),
       .scan_en       (scan_en),
       .pulse_valid   (pulse_valid[c]),
       .pulse_offset  (pulse_offset[c]),
@@ -585,7 +623,7 @@ module pseq #(
   // Command tables
   seq_fetch u_fetch0 (
     .clk           (core_clk),
-    .rst           (rst),
+    .rst           (rst_fetch0),
     .fetch_req     (fetch_req[3:0]),
     .fetch_pointer (fetch_pointer[3:0]),
     .fetch_grant   (fetch_grant[3:0]),
@@ -606,7 +644,7 @@ module pseq #(
 
   seq_fetch u_fetch1 (
     .clk           (core_clk),
-    .rst           (rst),
+    .rst           (rst_fetch1),
     .fetch_req     (fetch_req[7:4]),
     .fetch_pointer (fetch_pointer[7:4]),
     .fetch_grant   (fetch_grant[7:4]),
@@ -646,7 +684,7 @@ module pseq #(
   // Frame register file and its execution units
   frame_rf u_frame_rf (
     .clk              (core_clk),
-    .rst              (rst),
+    .rst              (rst_frame_rf),
     .scan_en          (scan_en),
     .issue0_index     (issue_index[0]),
     .issue0_offset    (issue_offset[0]),
@@ -667,7 +705,7 @@ module pseq #(
 
   pulse_issue u_pulse_issue0 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst_pulse_issue0),
     .scan_en        (scan_en),
     .timer          (timer[23:0]),
     .sync_accepted  (sync_accepted),
@@ -693,7 +731,7 @@ module pseq #(
 
   pulse_issue u_pulse_issue1 (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst_pulse_issue1),
     .scan_en        (scan_en),
     .timer          (timer[23:0]),
     .sync_accepted  (sync_accepted),
@@ -719,7 +757,7 @@ module pseq #(
 
   phase_update u_phase_update (
     .clk            (core_clk),
-    .rst            (rst),
+    .rst            (rst_phase_update),
     .scan_en        (scan_en),
     .release_valid  (update_release),
     .release_frame  (update_frame),
@@ -737,9 +775,12 @@ module pseq #(
 
   // Envelope stores, each shared by two channels
   for (genvar j = 0; j < 4; j++) begin : gen_env_port
+    logic rst_env_port;
+    rst_copy u_rst_env_port (.clk (core_clk), .d (rst), .q (rst_env_port));
+
     env_port u_env_port (
       .clk          (core_clk),
-      .rst          (rst),
+      .rst          (rst_env_port),
       .even_slot    (env_slot[2 * j]),
       .odd_slot     (env_slot[2 * j + 1]),
       .even_read    (env_read[2 * j]),

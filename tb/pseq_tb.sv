@@ -113,6 +113,12 @@ module pseq_tb;
     ring_count <= ring_count + 1;
   end
 
+  // Core reset stages
+  // The pin passes the two-flop synchronizer and then each unit's own copy
+  // of the reset (interface, section Clocks and resets), so the units act on
+  // a change of core_rst_n three core edges after the edge that samples it.
+  localparam int CORE_RESET_STAGES = 3;
+
   // Reset pins as sampled at the latest edge
   logic core_rst_sampled;
   logic ring_rst_sampled;
@@ -1600,12 +1606,12 @@ module pseq_tb;
     bit any_play;
     bit any_open;
 
-    // Follow the core reset pin through its synchronizer
+    // Follow the core reset pin through its synchronizer and the units' reset copies
     if (model_running) begin
       if (core_rst_sampled !== 1'b1 && model_low_edge < 0) begin
         model_low_edge = n;
       end
-      if (model_low_edge >= 0 && n >= model_low_edge + 2) begin
+      if (model_low_edge >= 0 && n >= model_low_edge + CORE_RESET_STAGES) begin
         model_running = 1'b0;
         model_low_edge = -1;
         model_high_edge = -1;
@@ -1619,7 +1625,7 @@ module pseq_tb;
       if (core_rst_sampled !== 1'b1) begin
         model_high_edge = -1;
       end
-      if (model_high_edge >= 0 && n == model_high_edge + 1) begin
+      if (model_high_edge >= 0 && n == model_high_edge + CORE_RESET_STAGES - 1) begin
         model_running = 1'b1;
         model_reset_release_edge = model_high_edge;
         model_reset_state();

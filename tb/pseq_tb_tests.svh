@@ -526,9 +526,9 @@
       // The first cycle after the reset: a push whose header follows the rising edge of core_rst_n
       release_core_reset(high_edge);
       if (round % 2 == 0) begin
-        request_sync(high_edge + 1);
+        request_sync(high_edge + CORE_RESET_STAGES - 1);
       end else begin
-        request_sync(high_edge);
+        request_sync(high_edge + CORE_RESET_STAGES - 2);
       end
       tag = ring_tag;
       ring_tag = (ring_tag + 1) % 512;
@@ -565,7 +565,7 @@
       wait_cycles(4);
       if (round % 2 == 0) begin
         expect_true(model_run, "model: sync in the first cycle after the core reset accepted");
-        plan_sync_cycle = high_edge + 1;
+        plan_sync_cycle = high_edge + CORE_RESET_STAGES - 1;
         plan_preset = '0;
       end else begin
         expect_true(!model_run, "model: sync in the last cycle of the core reset ignored");

@@ -19,13 +19,32 @@ if {![info exists block]} {
   set_routing_layers -signal M2-M7 -clock M5-M7
 }
 
-# The detailed route on a routed database can stop with DRT-1231, a pin
-# without an access point, on a net that the repair did not touch: run 10's
-# first ECO stopped so 20 minutes in, at the scan enable pin of a flop in
-# u_frame_rf. The wires of every net on that pin's cell are then taken off
-# too, and the route runs again, up to four times in all. Pins that an
-# earlier run named may be given in PSEQ_ECO_UNROUTE_PINS (space-separated),
-# whose cells' nets are then taken off before the first attempt.
+# Take every signal wire off, keeping the guides
+# Routing only the changed nets into the old wiring did not converge in
+# run 10: the router's first pass still visited the whole die (36 min),
+# and from its fifth pass on it left 4,337 violations as they were, in
+# passes that took no time. Every signal net, clocks too, is therefore
+# routed again from the global route's guides, as the detailed-route stage
+# does (the unchanged nets keep their original guides).
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "Wires taken off $unrouted nets"
+
+# A pin without an access point
+# A detailed route on a routed database can stop with DRT-1231 on a net
+# that the repair did not touch: run 10's first ECO stopped so 24 minutes
+# in, at the scan enable pin of a flop in u_frame_rf. The wires of every
+# net on the named cell are then taken off too, and the route runs again,
+# up to four attempts in all.
 proc pseq_unroute_cell_of_pin {block pin} {
   set slash [string last / $pin]
   set inst_name [string range $pin 0 [expr {$slash - 1}]]
@@ -50,14 +69,9 @@ proc pseq_unroute_cell_of_pin {block pin} {
   }
   puts "Wires taken off $count nets of [$inst getName] for DRT-1231 at $pin"
 }
-if {[info exists ::env(PSEQ_ECO_UNROUTE_PINS)]} {
-  foreach pin [regexp -all -inline {\S+} $::env(PSEQ_ECO_UNROUTE_PINS)] {
-    pseq_unroute_cell_of_pin $block $pin
-  }
-}
 set attempt 1
 while {[catch {tee -variable drt_log [list detailed_route -output_drc $build_dir/eco/drc.rpt \
-    -verbose 1]} message]} {
+    -drc_report_iter_step 10 -verbose 1]} message]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
   if {$attempt >= 4 || [llength $pins] == 0} {
     error "detailed route failed on attempt $attempt: $message"

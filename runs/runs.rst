@@ -165,3 +165,25 @@ and the global router's overflow from run 6 on. Hold is the worst hold slack of 
      - 73,930 before fill
      - 10,870 cells, 20,702 with macros
      - Run 9, first full sign-off run
+   * - 10
+     - 3915617, 4 lanes
+     - ECO on run 9's routed database; its routing of the changed nets stopped (DRT-1231, then ODB-0269) and left 4,337 violations
+     - -45.0 on the ECO's reading of the sign-off SPEF after its repair (-202.9 before)
+     - -907 (endpoints), after the repair
+     - +5.0 (ECO's reading) after its repair
+     -
+     - 4,337 from the fifth pass on
+     -
+     -
+     - Runs 10 and 11, run 10
+   * - 11
+     - 73b0713, 4 lanes, a reset copy for each unit
+     - detailed routing, then the sign-off timing groups before any ECO
+     - -94.2 at SS in sign-off (-4.8 after the tree, -94.2 on the global route's estimate)
+     - -15,790 in sign-off (-8,708 on the global route's estimate)
+     - -28.2 at FF in sign-off
+     - 0
+     - 0 in the detailed route after five passes (28,534 after the first), 2 h 35 min at 12 threads beside run 10
+     - 74,354 before fill
+     - 10,906 cells, 20,737 with macros
+     - Runs 10 and 11, run 11

@@ -41,9 +41,7 @@ report_worst_slack -min
 # Repair what extraction shows
 # Only new, resized and moved cells may move: the others are locked while
 # the legalizer runs, and placed again after it. Fence joining comes first,
-# since it may move a cell into its region. Pin swaps and buffer removal
-# are left out, since they rewire nets without a new or resized cell to
-# mark them for routing again.
+# since it may move a cell into its region.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -152,8 +150,12 @@ puts [format "Core clock mean arrival %.1f ps; %d of %d port registers more than
   $core_mean $late_count [dict size $port_pins]]
 puts "Clock nets to route again: [llength $clock_reroute]"
 
+# Repair setup with a margin for the new route
+# Every signal wire is laid again afterwards, so pin swaps and buffer
+# removal are allowed: on run 11 they, the last-gasp pass and a 10 ps margin
+# took the repair from -17.4 to +6.3 ps on this extraction.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -setup_margin 10
 # The kit's delay cells serve hold repair alone
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5
@@ -174,9 +176,10 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take the wires off every net whose pins changed
-# A net keeps its old wires through the repair, so a net on a new, resized
-# or moved cell, or one that repair split, is routed again from scratch.
+# Take the wires off the nets of new, resized and moved cells
+# A net keeps its old wires through the repair. The global router's own
+# record of changed nets, pin swaps and removed buffers among them, gives
+# them new guides, and flow/eco_route.tcl then lays every signal net again.
 set changed {}
 foreach net $clock_reroute {
   dict set changed [$net getName] $net

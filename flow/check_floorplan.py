@@ -254,7 +254,9 @@ def check_region(block):
 
 
 def check_vt(block):
-    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and not is_tap(inst)]
+    # Fill and decap cells (CORE SPACER) are left out, or a filled database dilutes the share
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and not is_tap(inst)
+             and inst.getMaster().getType() != "CORE_SPACER"]
     slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
     check(slvt <= SLVT_SHARE * len(cells), f"SLVT {slvt} of {len(cells)} cells ({100 * slvt / len(cells):.1f}%), "
           f"at most {100 * SLVT_SHARE:.0f}%")

@@ -187,3 +187,14 @@ and the global router's overflow from run 6 on. Hold is the worst hold slack of 
      - 74,354 before fill
      - 10,906 cells, 20,737 with macros
      - Runs 10 and 11, run 11
+   * - 12
+     - 73b0713, 4 lanes
+     - ECO on run 11 (repair on the sign-off SPEF, whole design routed again), fill, GDS, views and the whole sign-off run
+     - -63.2 at SS in sign-off (+6.9 on the ECO's reading after its repair, -94.2 before)
+     - -1,534 in sign-off (91 endpoints)
+     - -6.1 at FF in sign-off (+5.0 on the ECO's reading)
+     - 0
+     - 0 in the ECO's detailed route after seven passes (29,132 after the first), 2 h 21 min at 12 threads
+     - 74,682 in the final netlist
+     - 10,943 cells, 20,774 with macros
+     - Run 12, the ECO on run 11 and the first sign-off after an ECO

@@ -1,0 +1,158 @@
+Run 12: the ECO on run 11 and the first sign-off after an ECO
+==============================================================
+
+Run 12 is the ECO stage on run 11's routed database (RTL of commit 73b0713), with the repairs of
+``flow/eco.tcl`` in commit 6b06c06, followed by ``make signoff SIGNOFF_FLAGS=--record``: fill,
+GDS, the views, the whole sign-off command in both modes at SS, TT and FF, and the project's own
+scripts. The stage ran alone on the machine except for a gate-level simulation on three threads
+during its first hour.
+
+Change going in
+---------------
+
+The ECO's setup repair now allows pin swaps, buffer removal and the last-gasp pass, with a 10 ps
+setup margin. They had been left out because they rewire nets without a new or resized cell,
+and the routing then took wires off only the nets of such cells. Since run 10 the ECO lays
+every signal net again, so that reason no longer holds. A probe on run 11's routed database and
+its sign-off SPEF, repairs only, compared the two settings::
+
+    repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_buffer_removal
+        final | ... |  -17.421 | ... |  -69.2 |  10 | gen_ch\[6\].u_channel/due_count\[1\]$_SDFF_PP0_/D
+    repair_timing -setup -setup_margin 10
+        final | ... |    6.308 | ... |    0.0 |   2 | gen_ch\[6\].u_channel/due_count\[1\]$_SDFF_PP0_/D
+        [INFO RSZ-0043] Swapped pins on 216 instances.
+
+The stage had been started with the old setting and was stopped 30 minutes into its detailed
+route, once the probe had read the difference.
+
+The ECO's own reading
+---------------------
+
+On the sign-off SPEF of the routed database (SS and FF loaded)::
+
+    worst slack max -94.16
+    tns max -15789.97
+    worst slack min -28.17
+    Slow clock net clknet_leaf_96_core_clk_regs: 160.7 ps, driver BUFx12_ASAP7_75t_SL
+    Slow clock net clknet_leaf_105_core_clk_regs: 113.0 ps, driver BUFx12_ASAP7_75t_SL
+    (8 more between 56.1 and 82.5 ps; the three driven by clock gates keep their drivers and are
+    only routed again)
+    Core clock mean arrival 326.5 ps; 0 of 971 port registers more than 25 ps late
+    [INFO RSZ-0034] Found 42 slew violations.
+    [INFO RSZ-0038] Inserted 55 buffers in 42 nets.
+        0* | ... |  -94.161 | ... | -15525.2 | 455 | u_phase_update/place_rank\[0\]\[29\]$_DFFE_PP_/D
+     final | ... |    6.894 | ... |      0.0 |   2 | gen_ch\[6\].u_channel/due_count\[1\]$_SDFF_PP0_/D
+    [INFO RSZ-0051] Resized 384 instances: 128 up, 0 up match, 0 down, 256 VT
+    [INFO RSZ-0043] Swapped pins on 214 instances.
+    [INFO RSZ-0049] Cloned 35 instances.
+    [INFO RSZ-0046] Found 213 endpoints with hold violations.
+         0 | ... | -25.048 | -401.438 | u_env_store0/u_mem/addr_in[7]
+     final | ... |   5.047 |    0.000 | u_timer/sync_accepted$_SDFF_PP0_/D
+    [INFO RSZ-0032] Inserted 218 hold buffers.
+    ECO cells free to move: 8137
+    Wires taken off 73741 nets
+
+The routing of the whole design from the guides met no DRT-1231 and ended clean after seven
+passes (29,132, 4,374, 3,217, 92, 2, 2, 0), in 2 h 21 min at 12 threads: 585,859 um of wire and
+815,874 vias (run 11: 584,248 um and 815,796). The router's antenna check found nothing.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` (``NUM_CORES=10``) ran every step to the end. The
+command's verdict was SIGNOFF FAIL: 25 checks passed, 5 were not applicable, slack, clocks and
+electrical stayed open against the pending rows of run 11, and record failed only because its
+pending row no longer had anything to cover once ``runs/signoff.csv`` had been written::
+
+    fail setup/func/SS: -0.063205 ns (at least 0), gen_ch[2].u_channel/front$_SDFFE_PP0P_/QN to
+         gen_ch[2].u_channel/pulse_offset[20]$_DFF_P_/D; 91 of 22708 endpoints miss, by 1.534 ns in all
+    fail hold/func/FF: -0.006141 ns (at least 0), u_reg_bus/gen_hold[4].data_value[6]$_DFF_P_/QN
+         to u_wgt_store0/u_mem/wd_in[6]; 6 of 22682 endpoints miss, by 0.02364 ns in all
+    fail hold/shift/FF: the same
+    fail slew/func/SS: 29 pins over; worst wire20068/A 0.396 ns (at most 0.32)
+    fail slew/func/TT: 29 pins over; worst wire20068/A 0.3979 ns
+    fail slew/func/FF: 43 pins over; worst wire20068/A 0.4175 ns
+    fail slew/func/TT (clocks, func and shift): 60.437 ps (at most 60),
+         gen_ch[4].u_channel/pulse_valid$_SDFF_PP0_/CLK; 1 of 10748 pins over
+    fail pending/listed: nothing fails under the pending row pseq:record:listed: remove the row
+    PASS gatesim 22 of 22; PASS drc (the deck on 75 of 374 windows; 37,611 markers in 18 rules
+         that stock blocks also break are not judged); PASS lvs, equiv, structure, crossings,
+         routing, grid, macros, power, ir and the rest
+
+Worst slack of each mode and corner, from the command's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS (ps)
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - -63.2
+     - +109.7
+     - +182.0
+     - +12.6
+     - +5.6
+     - -6.1
+   * - shift
+     - +834.9
+     - +851.5
+     - +860.0
+     - +12.6
+     - +5.6
+     - -6.1
+
+Power on the workload window at TT is 41.9 mW, of which the eight SRAMs take 25.5 mW (3.16 to
+3.30 mW each, the weight stores the highest), and the static drop is 2.32% (16.2 mV) on VDD and
+1.78% on VSS from the assumed bump array. Both rest on the SRAMs' typical-only views and are
+estimates.
+
+The project's own scripts passed: the scan shift simulation on the final netlist (8 chains of
+1,343 to 1,344 flops, from zeros, ones and a random start), the four-state reset simulation, the
+head-place proof, the clock check at SS, TT and FF on the sign-off SPEF, and the floorplan and
+scan check on the final database::
+
+    PASS ss core_clk: 936 port registers within 21.4 ps of the mean (limit 30)
+    PASS ss core_clk: insertion delay 376.4 ps (limit 444)
+    PASS tt core_clk: 936 port registers within 15.5 ps of the mean (limit 30)
+    PASS ff core_clk: 936 port registers within 16.1 ps of the mean (limit 30)
+    pass  frame region is 11.8% of the core, at most 15%
+    pass  12802 frame cells, 0 outside the region
+    pass  SLVT 93438 of 450318 cells (20.7%), at most 32%
+
+That SLVT line counted the fill cells of the final database, most of which are SLVT fillers. The
+floorplan check now leaves out fill and decap cells (class CORE SPACER) as it leaves out taps,
+and on the same database it reads::
+
+    pass  SLVT 17475 of 74674 cells (23.4%), at most 32%
+
+Why the repair did not hold
+---------------------------
+
+The repair read +6.9 ps at SS on the extraction it was given, and sign-off read -63.2 ps on the
+new route. Two things differ between the two readings. The repair times every net that it
+creates or splits (buffers, clones, split loads, hold cells) with the wire-load model, since
+OpenROAD has no estimate for a net that the SPEF does not name (``EST-0027``). And the new route
+lays every net again, so even an unchanged path gets new wires. The worst path now runs through
+four buffers that the earlier repairs placed (``load_slew19500`` drives 26 loads over 38.4 fF)
+and a clone (``clone27139``, 12 loads), which is the kind of net that the wire-load model reads
+lightest. Against that, the global route's own estimate matched sign-off on run 11 (-94.2 ps on
+both), and OpenROAD's extraction in the finish stage read this database at +40.2 ps, 103 ps
+better than sign-off.
+
+The hold miss is of the same kind: the launch register's clock comes from a leaf buffer that the
+ECO made a BUFx16f (its net had a 64.6 ps edge), and the path carries a delay cell that the
+hold repair added with 5 ps to spare on the old wires.
+
+Next steps that follow from this: repair on parasitics that the global route estimates for the
+changed design, which the repair can update for each net it creates, in place of the SPEF with
+wire-load gaps; or repair on run 12's own sign-off SPEF and route only the changed nets, keeping
+the rest of the wiring, which failed in run 10 for 2,203 changed nets but which needs far fewer
+here.
+
+Not checked in run 12: the views were written but no top has read them, and the layout's DRC
+ran on the 75 windows that the command drew, not on the whole die.

@@ -130,6 +130,42 @@ and on the same database it reads::
 
     pass  SLVT 17475 of 74674 cells (23.4%), at most 32%
 
+The worst setup path at SS, from the command's ``timing/func/SS/setup.rpt`` (ns)::
+
+    Startpoint: gen_ch[2].u_channel/front$_SDFFE_PP0P_
+    Endpoint: gen_ch[2].u_channel/pulse_offset[20]$_DFF_P_
+                        0.0144    0.0003    0.3142 ^ gen_ch[2].u_channel/front$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+         2    2.3449    0.0401    0.0703    0.3845 v gen_ch[2].u_channel/front$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+        25   20.0868    0.0221    0.0228    0.4325 v gen_ch[2].u_channel/wire19956/Y (BUFx12f_ASAP7_75t_SL)
+        26   38.3503    0.0365    0.0292    0.4965 ^ load_slew19500/Y (BUFx16f_ASAP7_75t_SL)
+        11    9.8058    0.0181    0.0531    0.5496 ^ gen_ch[2].u_channel/wire19499/Y (BUFx16f_ASAP7_75t_SL)
+         ...
+        13   13.8790    0.0654    0.0681    0.7988 v gen_ch[2].u_channel/_2434_/Y (XNOR2x2_ASAP7_75t_SL)
+        23   22.0260    0.0308    0.0580    0.8568 v gen_ch[2].u_channel/load_slew17499/Y (BUFx16f_ASAP7_75t_R)
+        26   24.0380    0.0316    0.0800    0.9368 v gen_ch[2].u_channel/load_slew17498/Y (BUFx16f_ASAP7_75t_R)
+        12    9.7136    0.1715    0.0877    1.0862 ^ clone27139/Y (AOI21x1_ASAP7_75t_R)
+                        0.0214    0.0001    1.1862 ^ gen_ch[2].u_channel/pulse_offset[20]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                                            1.1703 ^ gen_ch[2].u_channel/pulse_offset[20]$_DFF_P_/CLK
+                                 -0.0270    1.1433   clock uncertainty
+                                 -0.0255    1.1230   library setup time
+                                           -0.0632   slack (VIOLATED)
+
+The worst hold path at FF, from ``timing/func/FF/hold.rpt`` (ns)::
+
+    Startpoint: u_reg_bus/gen_hold[4].data_value[6]$_DFF_P_
+    Endpoint: u_wgt_store0/u_mem
+         7   12.9156    0.0075    0.0129    0.1859 ^ clkbuf_4_7__f_u_reg_bus/hold_clk[4]/Y (BUFx16f_ASAP7_75t_SL)
+                        0.0306    0.0088    0.1947 ^ u_reg_bus/gen_hold[4].data_value[6]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+         2    1.4643    0.0154    0.0337    0.2285 ^ u_reg_bus/gen_hold[4].data_value[6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+         1    0.6102    0.0139    0.0369    0.2653 ^ u_reg_bus/hold22709/Y (HB4xp67_ASAP7_75t_R)
+         1    5.2258    0.0295    0.0168    0.2822 v u_reg_bus/_5191_/Y (INVx1_ASAP7_75t_R)
+                        0.0221    0.0005    0.2827 v u_wgt_store0/u_mem/wd_in[6] (fakeram_256x128)
+                        0.0375    0.0151    0.2336 ^ u_wgt_store0/u_mem/clk (fakeram_256x128)
+                                  0.0080    0.2416   clock uncertainty
+                                 -0.0027    0.2388   clock reconvergence pessimism
+                                  0.0500    0.2888   library hold time
+                                           -0.0061   slack (VIOLATED)
+
 Why the repair did not hold
 ---------------------------
 
@@ -147,6 +183,17 @@ better than sign-off.
 The hold miss is of the same kind: the launch register's clock comes from a leaf buffer that the
 ECO made a BUFx16f (its net had a 64.6 ps edge), and the path carries a delay cell that the
 hold repair added with 5 ps to spare on the old wires.
+
+A probe after the run read run 12's routed database (before fill) with a fresh global route and
+``estimate_parasitics -global_routing``, SS and FF loaded, four threads::
+
+    worst slack max -58.94
+    tns max -1946.15
+    worst slack min -8.21
+
+Its worst setup path is sign-off's, ``gen_ch[2].u_channel/front`` to ``pulse_offset[18]``, 4.3
+ps better than sign-off's figure, and hold is within 2.1 ps. The global route's estimate
+tracked sign-off here as it did on run 11.
 
 Next steps that follow from this: repair on parasitics that the global route estimates for the
 changed design, which the repair can update for each net it creates, in place of the SPEF with

@@ -173,10 +173,10 @@ The repair read +6.9 ps at SS on the extraction it was given, and sign-off read 
 new route. Two things differ between the two readings. The repair times every net that it
 creates or splits (buffers, clones, split loads, hold cells) with the wire-load model, since
 OpenROAD has no estimate for a net that the SPEF does not name (``EST-0027``). And the new route
-lays every net again, so even an unchanged path gets new wires. The worst path now runs through
-four buffers that the earlier repairs placed (``load_slew19500`` drives 26 loads over 38.4 fF)
-and a clone (``clone27139``, 12 loads), which is the kind of net that the wire-load model reads
-lightest. Against that, the global route's own estimate matched sign-off on run 11 (-94.2 ps on
+lays every net again, so even an unchanged path gets new wires. Which of the two cost more was
+not measured. The worst path runs through a clone that the ECO made (``clone27139``, 12 loads),
+whose net the repair read with the wire-load model, and through buffers of the earlier stages'
+repairs (``load_slew19500`` drives 26 loads over 38.4 fF). Against that, the global route's own estimate matched sign-off on run 11 (-94.2 ps on
 both), and OpenROAD's extraction in the finish stage read this database at +40.2 ps, 103 ps
 better than sign-off.
 

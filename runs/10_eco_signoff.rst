@@ -195,6 +195,27 @@ Its worst setup path is sign-off's, ``gen_ch[2].u_channel/front`` to ``pulse_off
 ps better than sign-off's figure, and hold is within 2.1 ps. The global route's estimate
 tracked sign-off here as it did on run 11.
 
+A second probe tried that repair on run 11's routed database, four threads, routing only
+estimated. With the detailed wires left in place, the global route's trees did not reach every
+pin and ``repair_design`` stopped::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_timer/_1383_/Y' and net
+    'u_timer/_0250_' at grid (62415, 92625): found route to 1 pins, expected 2
+
+With every signal wire taken off first, the same steps as the ECO (slew repair, setup repair
+with a 10 ps margin, hold repair with 5 ps, fence joining, legalization without locking, then
+the incremental global route) read::
+
+    before repair:  worst slack max -78.33, tns max -11569.90, worst slack min -27.08
+    setup repair:   final | 4 removed | 760 resized | 459 inserted | 21 cloned | 295 pin swaps | -15.682
+    hold repair:    [INFO RSZ-0032] Inserted 39 hold buffers.
+    after repair and legalization: worst slack max -19.27, tns max -70.25, worst slack min 3.87
+
+On this estimate the unrepaired design reads 15.9 ps better than sign-off did on run 11, so the
+two do not always agree to within a few picoseconds. The repair there ends about 20 ps short,
+which sets the scale of what a repair on the global route's estimate can reach without a change
+to the logic of the channel's select path.
+
 Next steps that follow from this: repair on parasitics that the global route estimates for the
 changed design, which the repair can update for each net it creates, in place of the SPEF with
 wire-load gaps; or repair on run 12's own sign-off SPEF and route only the changed nets, keeping

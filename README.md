@@ -109,9 +109,12 @@ Open:
   input hold). SS and TT meet.
 - Slew: 29 pins over 320 ps at SS, 29 at TT and 43 at FF (worst 396.0 ps at `wire20068/A`).
 - Clock-pin slew: one pin at 60.4 ps at TT against 60.
-- The next ECO round is to repair on parasitics that the global route estimates for the changed
-  design, or on run 12's own sign-off SPEF with only the changed nets routed again. A round that
-  routes the whole design costs about 2 h 20 min at 12 threads.
+- The next ECO round. The global route's estimate read run 12's worst path within 4.3 ps of
+  sign-off, but a probe of the ECO's repair on that estimate, from run 11's routed database,
+  ended at -19.3 ps, so repair alone is not expected to close setup; the channel's path from
+  `front` to `pulse_offset` is the candidate for a report-backed RTL change. Repairing on run
+  12's own sign-off SPEF with only the changed nets routed again is the other route. A round
+  that routes the whole design costs about 2 h 20 min at 12 threads.
 - Global-route repair: `flow/grt.tcl` repairs only slew and load, since timing repair on the
   global route's wires re-routed after every move and did not finish (run 9).
 - Every miss stands in `signoff/pending` with its run 12 figure.

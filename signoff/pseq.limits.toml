@@ -90,3 +90,15 @@ max = 2.0
 [[goal]]
 figure = "bench_feedback_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: the 56% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 35484
+
+# a 4:3 rectangle, long edges east and west
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.32
+max = 1.345

@@ -236,12 +236,41 @@ its lowest ``NUM_LANES``/2 lanes. The block in this build reads out four qubits,
 1 on feedline 0 and lanes 4 and 5 on feedline 1. The ports and registers of the lanes that are
 not built stay in place, and what they show is given in "PSEQ interface", section Built lanes.
 
-The outline is a 3:4 rectangle (width east to west : height north to south), so its long edges
-are east and west as the requirements ask. The flow sizes the core so that the standard cells
-(after the swap to scan flops) and the macros fill 56% of it. The floorplan of run 2 fills
-56.07% and gives a core of 160.27 x 213.57 um (34,229 um2) in a die of 162.43 x 215.73 um. This
-outline is provisional. It is computed again from the measured placed count at RTL freeze, and
-it does not grow after that.
+The outline is fixed at RTL freeze and no longer follows the netlist. It is a 3:4 rectangle
+(width east to west : height north to south), so its long edges are east and west as the
+requirements ask. It was derived once from the floorplan of the frozen netlist (run 12), whose
+standard cells (after the swap to scan flops) and macros came to 9,589.8 + 9,831.4 =
+19,421.2 um2. At 56% starting utilization that asks for a core of 34,680 um2, which in a 3:4
+shape rounds to whole sites (0.054 um) and rows (0.270 um) as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Sites or rows
+     - um
+   * - Core width
+     - 2,987 sites
+     - 161.298
+   * - Core height
+     - 796 rows
+     - 214.920
+   * - Pin margin, east and west
+     - 20 sites
+     - 1.080
+   * - Pin margin, north and south
+     - 4 rows
+     - 1.080
+   * - Die
+     -
+     - 163.458 x 217.080
+
+The core covers 34,666.2 um2 and the die 35,483.5 um2, with a height over width of 1.328. These
+are the specification's outline limits (die at most 35,484 um2, height over width 1.32 to
+1.345). The floorplan script takes the outline as these fixed numbers and prints the starting
+utilization of each netlist in it as a figure, and the floorplan check holds the placed design
+to the same numbers.
 
 Fenced region
 ~~~~~~~~~~~~~

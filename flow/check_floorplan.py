@@ -5,10 +5,12 @@ import sys
 
 import odb
 
-UTILIZATION = 0.56
-UTILIZATION_TOLERANCE = 0.01
-ASPECT = 3 / 4
-ASPECT_TOLERANCE = 0.01
+CORE_SITES = 2987
+CORE_ROWS = 796
+MARGIN_SITES = 20
+MARGIN_ROWS = 4
+DIE_AREA_MAX_UM2 = 35484
+DIE_ASPECT = (1.32, 1.345)
 HALO_UM = 2.0
 FRAME_SHARE = 0.15
 SLVT_SHARE = 0.32
@@ -64,18 +66,30 @@ def macros(block):
     return found
 
 
-# Utilization and outline at the floorplan
+# Fixed outline at the floorplan
 def check_outline(block):
     core = block.getCoreArea()
+    die = block.getDieArea()
+    site = block.getRows()[0].getSite()
+    site_width = site.getWidth()
+    row_height = site.getHeight()
     cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts() if not is_tap(inst))
-    utilization = cells / box_area(core)
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"floorplan utilization {100 * utilization:.2f}% is {100 * UTILIZATION:.0f} +- "
-          f"{100 * UTILIZATION_TOLERANCE:.0f}%")
+    print(f"info  starting utilization {100 * cells / box_area(core):.2f}%")
     width = core.xMax() - core.xMin()
     height = core.yMax() - core.yMin()
-    check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
-          f"core {microns(block, width):.2f} x {microns(block, height):.2f} um is 3 wide by 4 tall")
+    check(width == CORE_SITES * site_width and height == CORE_ROWS * row_height,
+          f"core {microns(block, width):.3f} x {microns(block, height):.3f} um is "
+          f"{CORE_SITES} sites by {CORE_ROWS} rows")
+    check(core.xMin() - die.xMin() == MARGIN_SITES * site_width and die.xMax() - core.xMax() == MARGIN_SITES * site_width,
+          f"east and west pin margins are {MARGIN_SITES} sites")
+    check(core.yMin() - die.yMin() == MARGIN_ROWS * row_height and die.yMax() - core.yMax() == MARGIN_ROWS * row_height,
+          f"north and south pin margins are {MARGIN_ROWS} rows")
+    die_width = microns(block, die.xMax() - die.xMin())
+    die_height = microns(block, die.yMax() - die.yMin())
+    check(die_width * die_height <= DIE_AREA_MAX_UM2,
+          f"die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.1f} um2, is at most {DIE_AREA_MAX_UM2} um2")
+    check(DIE_ASPECT[0] <= die_height / die_width <= DIE_ASPECT[1],
+          f"die height over width {die_height / die_width:.4f} is {DIE_ASPECT[0]} to {DIE_ASPECT[1]}")
 
 
 # Macros: orientation, bands and keep-outs

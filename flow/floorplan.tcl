@@ -72,27 +72,33 @@ foreach inst [$block getInsts] {
 puts [format "Cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
 # Size the core
-# The core is 3 wide by 4 tall, so its long edges face east and west, and
-# cells plus macros fill 56% of it.
-set utilization 0.56
+# The outline is fixed at RTL freeze, in whole sites and rows (PSEQ
+# specification, section Size and outline). The core is 2,987 sites wide and
+# 796 rows tall, near 3 wide by 4 tall, and the pin margin is 20 sites on the
+# east and west edges and 4 rows on the north and south edges.
 set site [[$db findMaster TAPCELL_ASAP7_75t_L] getSite]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * 3.0 / 4.0) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area * 4.0 / 3.0) / $row_height) * $row_height}]
-
-# Leave a margin for the pins
-# The margin is a whole number of sites and rows, so the core stays on the
-# placement grid.
+set site_width [$site getWidth]
+set row_height [$site getHeight]
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
+set core_width [expr {2987 * $site_width}]
+set core_height [expr {796 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+
+# Report the starting utilization
+set utilization [expr {($cell_area + $macro_area) * $dbu * $dbu / (double($core_width) * $core_height)}]
+puts [format "Starting utilization %.2f%%" [expr {100 * $utilization}]]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "Core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+  -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
+  -core_area [list [microns $margin_x] [microns $margin_y] \
+    [microns [expr {$margin_x + $core_width}]] [microns [expr {$margin_y + $core_height}]]]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um" [microns $core_width] [microns $core_height] \
+  [microns $die_width] [microns $die_height]]
 
 # Make the routing tracks
 source $platform_dir/openRoad/make_tracks.tcl

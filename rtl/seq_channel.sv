@@ -96,6 +96,13 @@ module seq_channel #(
   logic [27:0]      count_distance [2];
   logic [27:0]      preset_distance [2];
   logic [1:0]       preset_due_ahead;
+  logic [1:0]       kind_pulse;
+  logic [1:0]       kind_first;
+  logic [1:0]       kind_second;
+  logic [1:0]       kind_update;
+  logic [1:0]       kind_acquire;
+  logic [1:0]       kind_wait;
+  logic [1:0]       paired_at;
 
   // Candidates
   logic [1:0]       prepared;
@@ -119,11 +126,9 @@ module seq_channel #(
   logic             second_valid;
   logic [63:0]      front_word;
   logic [2:0]       opcode;
-  logic [2:0]       second_opcode;
   logic             due;
   logic             paired;
   logic             choose_second;
-  logic             chosen;
   logic             gap_ok;
   logic             start_ok;
   logic             pulse_ok;
@@ -156,7 +161,6 @@ module seq_channel #(
   assign second_valid = slot_valid[second];
   assign front_word = word[front];
   assign opcode = front_word[63:61];
-  assign second_opcode = word[second][63:61];
 
   // Due rule, with the preset compare for the cycle after an accepted sync
   assign due = run & (sync_accepted ? due_preset[front] : due_count[front]);
@@ -185,9 +189,16 @@ module seq_channel #(
   end
 
   // Pair selection by the routed result
-  assign paired = (opcode == OP_PAIR_FIRST) & second_valid & (second_opcode == OP_PAIR_SECOND);
+  // Each place's kind is decoded when its word is filled, so the pair test
+  // starts from flops and only the result stays in front of the select.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      paired_at[s] = kind_first[s] & slot_valid[1 - s] & kind_second[1 - s];
+    end
+  end
+
+  assign paired = paired_at[front];
   assign choose_second = paired & result;
-  assign chosen = choose_second ? second : front;
 
   // Gap rule, the next pulse starts right after the last output cycle
   assign gap_ok = play_count < 10'd6;
@@ -196,17 +207,17 @@ module seq_channel #(
   assign start_ok = gap_ok & ~blocked[front] & ~sync_accepted;
 
   // A pair waits for pending updates of both its frames
-  assign pulse_ok = start_ok & prepared[chosen] & ~(paired & blocked[second]);
+  assign pulse_ok = start_ok & (choose_second ? prepared[second] : prepared[front]) & ~(paired & blocked[second]);
 
   assign conditional = front_word[28];
   assign acquire_lanes = front_word[4:1] & BUILT;
 
   // Release decision, one term for each kind of command
-  assign is_pulse = opcode == OP_PULSE;
-  assign is_pair = opcode == OP_PAIR_FIRST;
-  assign is_update = opcode == OP_UPDATE;
-  assign is_acquire = opcode == OP_ACQUIRE;
-  assign is_wait = ~is_pulse & ~is_pair & ~is_update & ~is_acquire & (opcode != OP_PAIR_SECOND);
+  assign is_pulse = kind_pulse[front];
+  assign is_pair = kind_first[front];
+  assign is_update = kind_update[front];
+  assign is_acquire = kind_acquire[front];
+  assign is_wait = kind_wait[front];
   assign pair_empty = is_pair & result & ~paired;
 
   assign release_pulse = front_valid & due & ((is_pulse & pulse_ok) | (is_pair & second_valid & fresh & (pulse_ok | (pair_empty & start_ok))));
@@ -226,7 +237,7 @@ module seq_channel #(
                  | (release_wait & (opcode != OP_WAIT));
 
   // An opcode 3 word without its first word leaves as soon as it is at the front
-  assign discard = front_valid & (opcode == OP_PAIR_SECOND);
+  assign discard = front_valid & kind_second[front];
 
   assign update_frame = front_word[3:0];
   assign update_step = front_word[27:4];
@@ -300,6 +311,16 @@ module seq_channel #(
 
     always_ff @(posedge slot_clk[s]) begin
       word_value <= fill_word;
+    end
+
+    // Decode the kind with the fill
+    always_ff @(posedge slot_clk[s]) begin
+      kind_pulse[s] <= fill_word[63:61] == OP_PULSE;
+      kind_first[s] <= fill_word[63:61] == OP_PAIR_FIRST;
+      kind_second[s] <= fill_word[63:61] == OP_PAIR_SECOND;
+      kind_update[s] <= fill_word[63:61] == OP_UPDATE;
+      kind_acquire[s] <= fill_word[63:61] == OP_ACQUIRE;
+      kind_wait[s] <= (fill_word[63:61] == OP_WAIT) | (fill_word[63:61] > OP_ACQUIRE);
     end
 
     assign word[s] = word_value;
@@ -400,16 +421,36 @@ module seq_channel #(
     .gclk    (select_clk)
   );
 
-  always_ff @(posedge select_clk) begin
-    if (written_hit[chosen]) begin
-      pulse_offset <= written_offset;
-    end else begin
-      pulse_offset <= offset[chosen];
+  // Each field is taken from the front and the second place first, and the
+  // result picks between the two last. The front's wide fan-out then runs
+  // beside the pair decision instead of behind it.
+  logic [1:0][23:0] offset_now;
+  logic [23:0]      front_offset;
+  logic [23:0]      second_offset;
+  logic [23:0]      front_product;
+  logic [23:0]      second_product;
+  logic [31:4]      front_fields;
+  logic [31:4]      second_fields;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      offset_now[s] = written_hit[s] ? written_offset : offset[s];
     end
-    pulse_product <= product[chosen];
-    pulse_amp <= word[chosen][15:4];
-    pulse_start <= word[chosen][23:16];
-    pulse_length <= word[chosen][31:24];
+  end
+
+  assign front_offset = offset_now[front];
+  assign second_offset = offset_now[second];
+  assign front_product = product[front];
+  assign second_product = product[second];
+  assign front_fields = front_word[31:4];
+  assign second_fields = word[second][31:4];
+
+  always_ff @(posedge select_clk) begin
+    pulse_offset <= choose_second ? second_offset : front_offset;
+    pulse_product <= choose_second ? second_product : front_product;
+    pulse_amp <= choose_second ? second_fields[15:4] : front_fields[15:4];
+    pulse_start <= choose_second ? second_fields[23:16] : front_fields[23:16];
+    pulse_length <= choose_second ? second_fields[31:24] : front_fields[31:24];
   end
 
   // Playing from the release through the last output cycle
@@ -417,7 +458,7 @@ module seq_channel #(
     if (rst) begin
       play_count <= 10'd0;
     end else if (play) begin
-      play_count <= {1'b0, word[chosen][31:24], 1'b0} + 10'd6;
+      play_count <= {1'b0, choose_second ? second_fields[31:24] : front_fields[31:24], 1'b0} + 10'd6;
     end else if (play_count != 10'd0) begin
       play_count <= play_count - 10'd1;
     end

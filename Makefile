@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 export TMPDIR ?= /tmp
 export QT_QPA_PLATFORM ?= offscreen
 
-.PHONY: synth floorplan gplace place cts grt route eco finish views scan_shift reset_x formal clock_check signoff outline check early ci
+.PHONY: synth floorplan gplace place cts grt route eco finish views scan_shift reset_x formal clock_check signoff outline check clock_gating early ci
 
 # Run a stage when its inputs change
 # A stage keeps the hash of its input files, its settings and the stamp of
@@ -196,6 +196,7 @@ signoff: views
 	$(MAKE) --no-print-directory clock_check CLOCK_PARASITICS=build/signoff/pseq/parasitics \
 	  || failed="$$failed clock_check"; \
 	$(MAKE) --no-print-directory check PLACED=finish CHECKED=$(BUILD)/final/pseq.odb || failed="$$failed check"; \
+	$(MAKE) --no-print-directory clock_gating || failed="$$failed clock_gating"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -208,6 +209,11 @@ PLACED ?= place
 CHECKED ?= $(BUILD)/$(PLACED)/pseq.odb
 check: $(PLACED)
 	openroad -python flow/check_floorplan.py $(BUILD)/floorplan/pseq.odb $(CHECKED)
+
+# Share of flops behind a clock gate, and a written reason for each ungated register
+GATING_ODB ?= $(BUILD)/final/pseq.odb
+clock_gating:
+	openroad -python -no_init flow/check_clock_gating.py $(GATING_ODB) flow/clock_gating.tsv
 
 # Constraints and taps on the placed design
 early: $(PLACED)

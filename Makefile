@@ -15,7 +15,7 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 export TMPDIR ?= /tmp
 export QT_QPA_PLATFORM ?= offscreen
 
-.PHONY: synth floorplan gplace place cts grt route eco finish views scan_shift reset_x formal clock_check signoff outline check clock_gating early ci
+.PHONY: synth floorplan gplace place cts grt route eco finish views views_check scan_shift reset_x formal clock_check signoff outline check clock_gating early ci
 
 # Run a stage when its inputs change
 # A stage keeps the hash of its input files, its settings and the stamp of
@@ -146,6 +146,30 @@ views: finish
 	  PSEQ_VIEWS_MODE=shift $(OPENROAD) flow/views_sdc.tcl)
 	@ls -l $(BUILD)/final/pseq.gds $(BUILD)/views/pseq*
 
+# Read the views in a chip-side top and hold them to the routed database
+# The flat session of a corner measures the ports on the database with the
+# sign-off's SPEF, and the top session of the same corner then reads that
+# corner's Liberty alone, beside the LEF and the SDC view.
+VIEWS_CHECK_DIR ?= $(BUILD)/views
+VIEWS_CHECK_DB ?= $(BUILD)/final/pseq.odb
+VIEWS_CHECK_SPEF ?= build/signoff/pseq/parasitics
+VIEWS_CHECK_OUT ?= $(BUILD)/views_check
+views_check:
+	@mkdir -p $(VIEWS_CHECK_OUT)
+	@export PSEQ_VIEWS_DIR=$(VIEWS_CHECK_DIR) PSEQ_VIEWS_DB=$(VIEWS_CHECK_DB) \
+	  PSEQ_VIEWS_SPEF_DIR=$(VIEWS_CHECK_SPEF) PSEQ_VIEWS_CHECK_DIR=$(VIEWS_CHECK_OUT); \
+	failed=0; \
+	PSEQ_VIEWS_CHECK=pins $(OPENROAD) flow/views_check.tcl > $(VIEWS_CHECK_OUT)/pins.log 2>&1 || failed=1; \
+	grep -E "^(PASS|FAIL|  )|Error" $(VIEWS_CHECK_OUT)/pins.log || true; \
+	for corner in ss ff; do \
+	  for step in flat top; do \
+	    PSEQ_VIEWS_CHECK=$$step PSEQ_VIEWS_CORNER=$$corner $(OPENROAD) flow/views_check.tcl \
+	      > $(VIEWS_CHECK_OUT)/$${step}_$$corner.log 2>&1 || failed=1; \
+	    grep -E "^(PASS|FAIL|NOTE|  )|signoff .* budgets count|Error" $(VIEWS_CHECK_OUT)/$${step}_$$corner.log || true; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # Shift a pattern through every scan chain of the final database
 SCAN_ODB ?= $(BUILD)/final/pseq.odb
 scan_shift:
@@ -195,6 +219,8 @@ signoff: views
 	$(MAKE) --no-print-directory formal || failed="$$failed formal"; \
 	$(MAKE) --no-print-directory clock_check CLOCK_PARASITICS=build/signoff/pseq/parasitics \
 	  || failed="$$failed clock_check"; \
+	$(MAKE) --no-print-directory views_check VIEWS_CHECK_SPEF=build/signoff/pseq/parasitics \
+	  || failed="$$failed views_check"; \
 	$(MAKE) --no-print-directory check PLACED=finish CHECKED=$(BUILD)/final/pseq.odb || failed="$$failed check"; \
 	$(MAKE) --no-print-directory clock_gating || failed="$$failed clock_gating"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -89,10 +89,12 @@ Closed at this commit:
   check other than slack, clocks and electrical passed there. `runs/signoff.csv` holds run 12's
   main figures.
 - The project's own checks: scan shift simulation, four-state reset simulation, head-place proof,
-  port-register skew and insertion delay, and the floorplan and scan check. Each was seen to fail
-  on a bad input: the first three in their READMEs, the clock check on run 5's tree
-  (`runs/05_clock_tree.rst`), the floorplan check in the previous release's record. All of them
-  pass on run 12's final database.
+  port-register skew and insertion delay, the floorplan and scan check, and the view check. Each
+  was seen to fail on a bad input: the first three in their READMEs, the clock check on run 5's
+  tree (`runs/05_clock_tree.rst`), the floorplan check in the previous release's record, the view
+  check on a moved pin, a missing corner and the slow Liberty under the fast one's name
+  (`runs/11_views_check.rst`). All but the view check pass on run 12's final database, and the
+  view check passes on views written again by the current flow.
 - The outline for RTL freeze, by the floorplan's rule (cells and macros over 56%, 3:4), from
   run 11's 74,354 cells after global routing: core 166.644 x 222.210 um, die 168.804 x 224.370
   um, die area 37,875 um2, to be fixed as the goal `die_area_um2`. An RTL change needs a reason
@@ -102,9 +104,11 @@ Closed at this commit:
 Open:
 
 - Setup at SS: -63.2 ps, 91 endpoints, 1.53 ns in all, the worst inside `gen_ch[2].u_channel`
-  through buffers and a clone that the repairs placed. TT and FF meet. The ECO's repair read
-  +6.9 ps before its new route. It times the nets it creates with the wire-load model, and its
-  route lays every net again, so its reading did not carry over (`runs/10_eco_signoff.rst`).
+  through buffers and a clone that the repairs placed. One endpoint is a port path:
+  `nbr_result_in[7]` reaches the router 22.8 ps late against its budget. TT and FF meet. The
+  ECO's repair read +6.9 ps before its new route. It times the nets it creates with the
+  wire-load model, and its route lays every net again, so its reading did not carry over
+  (`runs/10_eco_signoff.rst`).
 - Hold at FF: -6.1 ps on 6 endpoints into a weight store's write-data pins (the SRAM's 50 ps
   input hold). SS and TT meet.
 - Slew: 29 pins over 320 ps at SS, 29 at TT and 43 at FF (worst 396.0 ps at `wire20068/A`).
@@ -118,8 +122,14 @@ Open:
 - Global-route repair: `flow/grt.tcl` repairs only slew and load, since timing repair on the
   global route's wires re-routed after every move and did not finish (run 9).
 - Every miss stands in `signoff/pending` with its run 12 figure.
-- The views (LEF, Liberty at SS and FF, netlists, SPEF, SDC) are written from run 12 but no top
-  has read them yet.
+- The hand-off views in run 12's build fail `make views_check`: the model constraints kept the
+  budgets' output loads, which write_timing_model counts twice, so the outputs' clock to output
+  read 9 to 24 ps late at SS. `constraints/pseq_views.sdc` now leaves the loads out, and views
+  written again from run 12's database pass, within 5.8 ps of the flat timing at SS and 4.8 ps at
+  FF (`runs/11_views_check.rst`). The next `make views` must write them again before hand-off.
+- The Liberty views carry no OCV derate and give an output only its latest clock to output, so
+  at SS they read up to 37.0 ps optimistic for setup and 53.4 ps for hold against sign-off
+  (`doc/integration.rst`).
 - The lane count: NUM_LANES is 4, so one instance reads out four of its eight qubits
   (`runs/01_first_synthesis.rst`).
 
@@ -152,6 +162,7 @@ ends with a line of the form `6 passed, 0 failed`. Other targets:
 | `make eco` | sign-off extraction of the routed design, repair on it, and a new detailed route of the whole design from the updated guides (`flow/eco_route.tcl`, which can also run alone) |
 | `make finish` | fill, final database, netlist, DEF, GDS, routed timing report and picture |
 | `make views` | LEF, Liberty at SS and FF, netlists, SPEF and SDC in `build/pseq/views` |
+| `make views_check` | the views in a chip-side top against the routed database's pins and flat port timing at SS and FF |
 | `make signoff` | all of the above as needed, then `signoff run` and the project's own scripts |
 | `make scan_shift` | shift patterns through every chain of the final netlist (Verilator) |
 | `make reset_x` | four-state reset simulation of the RTL (Icarus) |

@@ -36,8 +36,14 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: [expr {[llength $sram_clocks] / 2}]"
 
 # Build the trees
+# Left to itself the builder grouped the clock gates four to a buffer over
+# up to 176 um and the registers up to ten over 50 um. Leaf nets that long
+# gave run 11 eleven clock pins over the 60 ps slew limit (worst 76.2 ps at
+# TT), so both kinds of sink get smaller groups.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 60 \
   -buf_list {BUFx12_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL -apply_ndr none \
   -dont_use_dummy_load
 

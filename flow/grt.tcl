@@ -32,23 +32,56 @@ global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $build_dir/grt/congestion.rpt
 
 # Repair on the global route's wires
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-# Repair slew and load with 10% to spare, since the first sign-off reading
-# of run 8 found 232 pins over the slew limit at SS on extracted wires.
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-pseq_join_fences
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt/congestion_repair_design.rpt
+# The global route's estimate came within 4.3 ps of sign-off's worst setup
+# slack on run 12 and within 15.9 ps on run 11, so setup is repaired with
+# 20 ps to spare, and hold at the fast corner with 10 ps, after the last
+# change to the tree. With the global route as the parasitics source, every
+# move routes its nets again before the next one: in run 13 the slew repair
+# took 30 minutes and the setup repair had not finished its first pass after
+# 37 more. The estimate is therefore written out and read back as SPEF over
+# a placement estimate. The repairs then keep the routed wires of the nets
+# they leave alone and estimate the nets they make or move from placement.
+proc pseq_read_route_estimate {build_dir} {
+  file mkdir $build_dir/grt/estimate
+  estimate_parasitics -global_routing -spef_file $build_dir/grt/estimate/pseq.spef
+  estimate_parasitics -placement
+  foreach corner $::pseq_corners {
+    read_spef -corner $corner $build_dir/grt/estimate/pseq_$corner.spef
+  }
+  file delete -force $build_dir/grt/estimate
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+}
 
-# Leave timing repair to the ECO
-# On the global route's wires every move re-routes its nets before the next
-# one: in run 9 the setup repair took 50 minutes and the hold repair had not
-# finished after 1 h 40 min. The tree stage repairs both on placement
-# estimates, and the ECO on the routed design repairs both on the sign-off
-# tool's extraction.
+# Repair in three rounds
+# Placement underrates the wires of the nets a repair makes: after one
+# round, run 13 read +1.3 ps against the margin and -97.5 ps once those nets
+# were routed, worst on register-bus nets whose new buffers drive 40 to 80
+# loads across the core. Each later round repairs on the routes of the nets
+# that the round before it made.
+for {set round 1} {$round <= 3} {incr round} {
+  puts "Repair round $round"
+  pseq_read_route_estimate $build_dir
+  global_route -start_incremental
+
+  # Repair slew with 20% to spare and load with 10%
+  # The first sign-off reading of run 8 found 232 pins over the slew limit
+  # at SS on extracted wires, and run 12 still found scan enable pins 30%
+  # over it at FF after a 10% margin.
+  repair_design -slew_margin 20 -cap_margin 10
+
+  # Repair setup, then hold with the kit's delay cells
+  repair_timing -setup -setup_margin 20
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  repair_timing -hold -hold_margin 10
+  set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+
+  # Legalize and route the changed nets
+  pseq_join_fences
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/grt/congestion_repair_$round.rpt
+}
 
 # Report and save
 estimate_parasitics -global_routing

@@ -125,6 +125,9 @@ module reg_bus #(
   logic        weight_index;
   logic        table_index;
   logic [5:0]  store_hot;
+  logic [3:0]  env_read_hot;
+  logic [1:0]  weight_read_hot;
+  logic [1:0]  table_read_hot;
 
   // Access steps
   logic        start;
@@ -212,6 +215,9 @@ module reg_bus #(
     end else begin
       store_hot <= 6'd16 << acc_addr[8];
     end
+    env_read_hot <= (acc_addr[15:10] == 6'b000100) ? 4'd1 << acc_addr[9:8] : 4'd0;
+    weight_read_hot <= (acc_addr[15:9] == 7'b0001010) ? 2'd1 << acc_addr[8] : 2'd0;
+    table_read_hot <= (acc_addr[15:9] == 7'b0001011) ? 2'd1 << acc_addr[8] : 2'd0;
   end
 
   assign hit_store = hit_env | hit_weight;
@@ -335,8 +341,26 @@ module reg_bus #(
     end
   end
 
+  // Take the push address in the decode cycle
+  // Only this access's push moves the indexed channel's tail, so the tail
+  // read one cycle ahead is the tail of the push cycle. The tail select then
+  // ends at a register instead of at the command table's address pins.
+  logic [7:0] push_addr;
+  logic       push_addr_clk;
+
+  clock_gate u_gate_push_addr (
+    .clk     (clk),
+    .en      (state == DECODE),
+    .test_en (scan_en),
+    .gclk    (push_addr_clk)
+  );
+
+  always_ff @(posedge push_addr_clk) begin
+    push_addr <= {index[1:0], tail_list[index]};
+  end
+
   assign table_we = state == PUSH;
-  assign table_addr = (state == PUSH) ? {index[1:0], tail_list[index]} : acc_addr[7:0];
+  assign table_addr = (state == PUSH) ? push_addr : acc_addr[7:0];
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -439,47 +463,57 @@ module reg_bus #(
   end
 
   // Read data, taken by the crossing in the cycle of acc_done
+  logic [127:0] register_rdata;
+  logic [127:0] store_rdata;
+
   always_comb begin
-    acc_rdata = 128'd0;
+    register_rdata = 128'd0;
     if (hit_id) begin
-      acc_rdata[35:0] = {4'(NUM_LANES), IDENTIFIER};
+      register_rdata[35:0] = {4'(NUM_LANES), IDENTIFIER};
     end
     if (hit_timer) begin
-      acc_rdata[47:0] = timer;
+      register_rdata[47:0] = timer;
     end
     if (hit_preset) begin
-      acc_rdata[47:0] = preset;
+      register_rdata[47:0] = preset;
     end
     if (hit_status) begin
-      acc_rdata[5:0] = {window_open, strobe_phase, sync_ignored, run};
+      register_rdata[5:0] = {window_open, strobe_phase, sync_ignored, run};
     end
     if (hit_refused) begin
-      acc_rdata[15:0] = refused;
+      register_rdata[15:0] = refused;
     end
     if (hit_threshold) begin
-      acc_rdata[39:0] = threshold_list[index];
+      register_rdata[39:0] = threshold_list[index];
     end
     if (hit_sum) begin
-      acc_rdata[42:0] = sum_list[index];
+      register_rdata[42:0] = sum_list[index];
     end
     if (hit_select) begin
-      acc_rdata[3:0] = select_list[index];
+      register_rdata[3:0] = select_list[index];
     end
     if (hit_channel) begin
-      acc_rdata[11:0] = channel_list[index];
+      register_rdata[11:0] = channel_list[index];
     end
     if (hit_frame) begin
-      acc_rdata[47:0] = frame_rdata;
-    end
-    if (hit_env) begin
-      acc_rdata = env_list[env_index];
-    end
-    if (hit_weight) begin
-      acc_rdata = weight_list[weight_index];
-    end
-    if (hit_table) begin
-      acc_rdata[63:0] = table_list[table_index];
+      register_rdata[47:0] = frame_rdata;
     end
   end
+
+  // The store and table data arrive last, so each is ORed in under a one-hot
+  // select taken with the address. The address decodes are exclusive, so
+  // the OR gives the same data as a select.
+  always_comb begin
+    store_rdata = 128'd0;
+    for (int j = 0; j < 4; j++) begin
+      store_rdata = store_rdata | ({128{env_read_hot[j]}} & env_list[j]);
+    end
+    for (int f = 0; f < 2; f++) begin
+      store_rdata = store_rdata | ({128{weight_read_hot[f]}} & weight_list[f]);
+      store_rdata[63:0] = store_rdata[63:0] | ({64{table_read_hot[f]}} & table_list[f]);
+    end
+  end
+
+  assign acc_rdata = register_rdata | store_rdata;
 
 endmodule

@@ -150,6 +150,21 @@ puts [format "Core clock mean arrival %.1f ps; %d of %d port registers more than
   $core_mean $late_count [dict size $port_pins]]
 puts "Clock nets to route again: [llength $clock_reroute]"
 
+# Keep the routed database when extraction shows nothing to repair
+# A new route of the whole design costs more than two hours and moves every
+# wire, so it runs only for a reason.
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set slew_count [sta::max_slew_violation_count]
+puts [format "Setup %.1f ps, hold %.1f ps, %d slew violations" $setup_slack $hold_slack $slew_count]
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_count == 0
+    && [llength $clock_reroute] == 0 && $late_count == 0} {
+  global_route -end_incremental
+  puts "Nothing to repair: the routed database is kept"
+  write_db $build_dir/eco/pseq.odb
+  exit
+}
+
 # Repair setup with a margin for the new route
 # Every signal wire is laid again afterwards, so pin swaps and buffer
 # removal are allowed: on run 11 they, the last-gasp pass and a 10 ps margin

@@ -268,6 +268,29 @@ module seq_channel #(
   // Queue pointers and counts
   assign fetch_req = (held < 2'd2) & (count > 7'(held));
 
+  // Form each next value from the registers alone, so that the late push,
+  // grant and release bits only select among them
+  logic [1:0] freed_count;
+  logic [6:0] count_next;
+  logic [1:0] held_next;
+
+  assign freed_count = 2'(freed[0]) + 2'(freed[1]);
+
+  always_comb begin
+    case ({push, freed_count})
+      3'b100: count_next = count + 7'd1;
+      3'b000, 3'b101: count_next = count;
+      3'b001, 3'b110: count_next = count - 7'd1;
+      default: count_next = count - 7'd2;
+    endcase
+    case ({fetch_grant, freed_count})
+      3'b100: held_next = held + 2'd1;
+      3'b000, 3'b101: held_next = held;
+      3'b001, 3'b110: held_next = held - 2'd1;
+      default: held_next = held - 2'd2;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tail <= 6'd0;
@@ -275,10 +298,10 @@ module seq_channel #(
       count <= 7'd0;
       held <= 2'd0;
     end else begin
-      tail <= tail + 6'(push);
+      tail <= push ? tail + 6'd1 : tail;
       fetch_pointer <= fetch_pointer + 6'(fetch_grant);
-      count <= count + 7'(push) - 7'(freed[0]) - 7'(freed[1]);
-      held <= held + 2'(fetch_grant) - 2'(freed[0]) - 2'(freed[1]);
+      count <= count_next;
+      held <= held_next;
     end
   end
 

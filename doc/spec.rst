@@ -278,10 +278,10 @@ Fenced region
 The frame register file, both pulse-issue units and the phase-update unit sit in one placed
 region of at most 15% of the core. The flow makes the region at least half as tall as the core
 and sizes it so that the cells of these units fill 45% of it, which leaves the read muxes room
-for their wires. The floorplan of run 2 gives a region of 40.1 x 106.8 um (4,283 um2), 12.5% of
-the core, which holds about 1,930 um2 of cells. The region is sized again with the outline at
-RTL freeze. A script checks the region's share of the core and that every cell of these units
-lies inside it on the routed design.
+for their wires. The region still follows the cells of these units inside the fixed outline. The
+floorplan of run 14 gives a region of 38.1 x 107.5 um, 11.8% of the core. A script checks the
+region's share of the core and that every cell of these units lies inside it on the routed
+design.
 
 Pins
 ~~~~
@@ -296,23 +296,23 @@ Pins
      - arrangement
    * - west
      - 200
-     - M4, M6
+     - M4
      - ``ddc_sample`` and ``ddc_strobe``, each lane's 25 pins together, lanes 0 to 3 in the
        north half and 4 to 7 in the south half. The pins of lanes that are not built keep
        their places
    * - east
      - 808
-     - M4, M6
+     - M4
      - ``duc_*``, each channel's 101 pins together, channels 0 to 3 in the north half. The
-       east edge of run 2 (215.73 um) gives an average pitch of 0.27 um, about five and a half
+       east edge of the fixed outline (217.08 um) gives an average pitch of 0.27 um, about five and a half
        M4 tracks of 0.048 um
    * - north
      - 17
-     - M5, M7
+     - M5
      - ``nbr_result_in``, ``nbr_result_out``, ``nbr_timer_sync`` above the router and timer
    * - south
      - 55
-     - M5, M7
+     - M5
      - ``ring_*``, clocks, resets and ``scan_*``
 
 Floorplan
@@ -365,8 +365,10 @@ Power grid and IR drop
 ----------------------
 
 The grid has rails on M1 and M2, straps on M5 and M6, and M8 and M9 carry power only. Signals use
-M1 to M7. The block is flat, so the whole drop limit of 3% per rail (18.9 mV at 0.63 V) is its
-own.
+M1 to M7. The drop limit is 3% of the supply on each rail. The power and drop analysis runs at
+TT (0.70 V), where 3% is 21 mV. The block's own static drop from the assumed bumps below adds to
+the drop in the chip's grid, so the chip's share is what the block leaves of the 3% (run 12:
+2.32% on VDD and 1.78% on VSS, which leaves 0.68% and 1.22%).
 
 The drop is computed from feed points at the chip's bumps, assumed on a 50 um array for each
 rail with VDD and VSS offset by 25 um, each fed over the pad's footprint on the M9 straps. The

@@ -222,6 +222,86 @@ in the stage. The store's clock pin hangs on a leaf net of 61.7 fF with a 68 ps 
 wire delay (27.3 ps) moves with the route of that net, so the SRAMs' 50 ps input hold is the
 hold check most exposed to the clock's routing.
 
+Run 13's detailed route and sign-off's reading
+----------------------------------------------
+
+The detailed route of run 13's global-routed database ended clean after eight passes (31,062,
+4,485, 3,047, 80, 10, 7, 7, 0 violations), in 2 h 16 min at 12 threads with other runs beside
+it, with 590,844 um of wire and 829,086 vias. The router's antenna check found nothing.
+
+Sign-off's timing groups alone then read the routed database, before any ECO and without fill
+(``signoff run --only parasitics,slack,clocks,electrical -D stage=route``)::
+
+    fail setup/func/SS: -0.12968 ns, u_reg_bus/index[1]$_DFF_P_/QN to u_cmd_table1/u_mem/addr_in[0];
+         143 of 22900 endpoints miss, by 3.342 ns in all
+    fail hold/func/FF: -0.006375 ns, u_reg_bus/gen_hold[4].data_value[127]$_DFF_P_/QN to
+         u_wgt_store0/u_mem/wd_in[127]; 3 of 22874 endpoints miss
+    fail slew/func/SS: 33 pins over; worst u_reg_bus/_8900_/C 0.3802 ns
+    fail slew/func/FF: 53 pins over; worst u_reg_bus/_8900_/C 0.4019 ns
+
+The global route's estimate was optimistic. On the 23 endpoints that it read as failing, sign-off
+read 10 to 79 ps less slack on 20 of them (52 ps on the worst), and more on three. The five
+endpoints of the timer's ``sync_accepted`` into channel 2's count, which the estimate read as
+met, miss by 41.6 ps in sign-off::
+
+    estimate   sign-off   endpoint
+       -77.8     -129.7   u_cmd_table1/u_mem/addr_in[0]
+       -41.0     -116.2   u_cmd_table0/u_mem/addr_in[0]
+       -16.0      -26.8   u_pulse_issue0/stage1_frequency[2]
+        -3.6      -41.6   gen_ch[2].u_channel/count[6]
+        -0.8      -34.0   u_ring_bridge/acc_wdata[0]
+       -41.7       -2.7   u_ring_bridge/acc_wdata[13]
+
+Sign-off's failing endpoints by group, worst first::
+
+    -129.7    6  u_reg_bus/index -> u_cmd_table1 addr_in
+    -116.9    6  u_reg_bus/index -> u_cmd_table0 addr_in
+     -41.6   55  u_timer/sync_accepted -> channels' count, held, front, and the phase-update unit
+     -38.0   31  u_reg_bus/env_index -> u_ring_bridge/acc_wdata
+     -35.2    6  u_ring_bridge/acc_addr -> u_ring_bridge/acc_wdata
+     -31.9    7  u_pulse_issue0/rf_index -> u_pulse_issue0/stage1_frequency
+
+The clock tree's smaller groups did not keep the clock pins under the 60 ps limit at TT::
+
+    fail slew/func/TT: 83.367 ps (at most 60), gen_ch[0].u_env/delay_valid$_SDFF_PP0_/CLK;
+         9 of 10844 pins over
+
+Run 11 had eleven pins over before its ECO (worst 76.2 ps), so the change of grouping is not the
+fix. The leaf nets that end at these pins are the next thing to read.
+
+The first, second and fourth groups are the register-bus paths that commit e181065 changes. The
+spread of 4.3 ps that run 12 showed was read on one path after a fresh global route of a
+detailed-routed database; here the estimate is the stage's own, before the detailed route, and
+the 20 ps margin of the repair is smaller than its error on long nets. The next step is to
+measure the estimate's wire resistance and capacitance against sign-off's SPEF net by net on
+this database, correct the estimate or the margin from that, and only then route again.
+
+Run 15: the channels' counters
+------------------------------
+
+Run 15 is the RTL of commit 6759698 through the global route, at two threads beside run 13's
+route. It fills 56.31% of the outline. After placement it read -10.6 ps (ideal clocks), after
+the tree +1.1 ps setup and -19.1 ps hold on the placement estimate. The rounds on the global
+route's wires read -145.6, -32.9 and -30.3 ps before rounds 1 to 3 (hold -26.8, -20.1 and
++10.0 ps), and -36.5 ps setup, TNS -454 ps and +10.0 ps hold after round 3 (run 14: -28.4 ps,
+TNS -1,021 ps).
+
+A fresh global route of run 15's saved database read -150.5 ps, not -36.5 ps. The worst path now
+runs from the weight stores' registered read select through its buffer tree and the AND-OR of
+the read data to the ring bridge's read-data register, and two wires on it carry more than
+200 ps each::
+
+    u_reg_bus/load_slew17215/Y (BUFx16f, fanout 56)    840.7   238.8 ps
+    u_reg_bus/_5776_/Y (AO221x1, 24.7 fF, 403.8 ps)   1058.2   217.4 ps
+    u_reg_bus/_5777_/Y (AO221x1)                       1274.9   216.7 ps
+    u_ring_bridge/acc_wdata[24]/D                      1341.8   slack -150.5
+
+The global router lays such long nets differently from one route to the next, so the estimate on
+them moves by more than 100 ps, and a repair made on one route does not hold on the next. Long
+wires need buffers placed for their length before the global route (``repair_design
+-max_wire_length``), which bounds the wire delay any one route can give them. That, and the
+calibration of the estimate against sign-off, come before run 15 is routed.
+
 An incremental route for the ECO
 --------------------------------
 

@@ -198,3 +198,36 @@ and the global router's overflow from run 6 on. Hold is the worst hold slack of 
      - 74,682 in the final netlist
      - 10,943 cells, 20,774 with macros
      - Run 12, the ECO on run 11 and the first sign-off after an ECO
+   * - 13
+     - c82604b, 4 lanes, the channel's select path
+     - global route with three rounds of repair, detailed routing, then sign-off's timing groups alone
+     - -129.7 at SS in sign-off on the routed database (-78.0 on the global route's estimate after repair, -156.3 before)
+     - -3,342 in sign-off (143 endpoints; -823 on the estimate)
+     - -6.4 at FF in sign-off (+9.4 on the estimate)
+     - 0
+     - 0 in the detailed route after eight passes (31,062 after the first), 2 h 16 min at 12 threads
+     - 76,003 after the global route
+     - 9,748 cells at the floorplan, 19,579 with macros
+     - Run 13, channel select and repair on the global route
+   * - 14
+     - e181065, 4 lanes, the register bus's push address and read select
+     - global route with three rounds of repair
+     - -28.4 on the global route's estimate after repair (-112.7 before; -44.5 after placement)
+     - -1,021 on the same estimate
+     - +9.3 on the same estimate (-21.7 on a fresh global route)
+     - 0
+     -
+     - 74,134 after the global route
+     - 9,590 cells at the floorplan, 19,422 with macros
+     - Run 13, run 14
+   * - 15
+     - 6759698, 4 lanes, the channels' counters
+     - global route with three rounds of repair
+     - -36.5 on the global route's estimate after repair (-145.6 before; -10.6 after placement)
+     - -454 on the same estimate
+     - +10.0 on the same estimate
+     - 0
+     -
+     -
+     - 9,688 cells at the floorplan, 19,519 with macros (56.31%)
+     - Run 13, run 15

@@ -272,9 +272,44 @@ fix. The leaf nets that end at these pins are the next thing to read.
 The first, second and fourth groups are the register-bus paths that commit e181065 changes. The
 spread of 4.3 ps that run 12 showed was read on one path after a fresh global route of a
 detailed-routed database; here the estimate is the stage's own, before the detailed route, and
-the 20 ps margin of the repair is smaller than its error on long nets. The next step is to
-measure the estimate's wire resistance and capacitance against sign-off's SPEF net by net on
-this database, correct the estimate or the margin from that, and only then route again.
+the 20 ps margin of the repair is smaller than its error on long nets.
+
+The estimate's parasitics were then set against sign-off's net by net. A fresh global route of
+run 13's global-routed database wrote its estimate as SPEF (``estimate_parasitics
+-global_routing -spef_file``), and a short script summed each net's capacitance and the
+resistances of its segments in that file and in sign-off's SS SPEF of the routed database, for
+all 77,020 nets. The ratios are sign-off over estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off net capacitance
+     - nets
+     - capacitance, median (p10 to p90)
+     - resistance, median (p10 to p90)
+   * - 0.5 to 2 fF
+     - 14,184
+     - 0.878 (0.667 to 1.115)
+     - 0.852 (0.700 to 1.041)
+   * - 2 to 5 fF
+     - 5,884
+     - 0.953 (0.766 to 1.175)
+     - 0.898 (0.763 to 1.061)
+   * - 5 to 20 fF
+     - 5,339
+     - 1.015 (0.757 to 1.200)
+     - 0.948 (0.760 to 1.152)
+   * - over 20 fF
+     - 322
+     - 1.074 (0.892 to 1.275)
+     - 0.979 (0.762 to 1.403)
+
+In all, the estimate carries 10% more capacitance than sign-off (113,912 against 102,566 fF),
+but on the long nets that set the failing paths sign-off reads 7% more capacitance at the
+median and up to 28% and 40% more capacitance and resistance at the ninth decile. No single
+scale on the estimate would correct that. The error sits on the long nets, so the next runs
+buffer long wires by length before the global route and repair with a setup margin near the
+spread that this run measured (about 50 ps) before they route again.
 
 Run 15: the channels' counters
 ------------------------------

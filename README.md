@@ -84,9 +84,10 @@ Open:
 - Setup, hold, slew and the clock pin, each in `signoff/pending` with its best figure (run 12).
   Run 13 showed that the global route's estimate, on which the flow now repairs before the
   detailed route, reads 10 to 79 ps more slack than sign-off on most failing endpoints, more
-  than the repair's 20 ps margin (`runs/12_grt_repair.rst`). The next step is to measure the
-  estimate's wire resistance and capacitance against sign-off's SPEF net by net on run 13's
-  routed database and correct the estimate or the margin. A fresh global route of run 15's
+  than the repair's 20 ps margin (`runs/12_grt_repair.rst`). Net by net, the estimate's
+  capacitance is 10% above sign-off's in all but 7% below it at the median on the nets over
+  20 fF, and up to 28% (capacitance) and 40% (resistance) below at their ninth decile, so no
+  single scale corrects it; the next runs repair with a margin near the measured spread. A fresh global route of run 15's
   database (commit 6759698) read -150.5 ps where its own stage read -36.5 ps, on wires of more
   than 200 ps each in the weight stores' read path, so long wires also need buffers for their
   length before the global route (`repair_design -max_wire_length`). Run 15 is then to be

@@ -276,9 +276,10 @@ the 20 ps margin of the repair is smaller than its error on long nets.
 
 The estimate's parasitics were then set against sign-off's net by net. A fresh global route of
 run 13's global-routed database wrote its estimate as SPEF (``estimate_parasitics
--global_routing -spef_file``), and a short script summed each net's capacitance and the
-resistances of its segments in that file and in sign-off's SS SPEF of the routed database, for
-all 77,020 nets. The ratios are sign-off over estimate:
+-global_routing -spef_file``), and ``flow/compare_spef.py`` summed each net's capacitance and
+the resistances of its segments in that file and in sign-off's SS SPEF of the routed database,
+for all 77,020 nets. It stops with a failure on a file without units or nets, as it did on an
+empty one. The ratios are sign-off over estimate:
 
 .. list-table::
    :header-rows: 1

@@ -101,7 +101,7 @@ route: grt
 
 # Timing ECO on the routed database
 # The repairs read the sign-off tool's extraction of the routed database.
-ECO_INPUTS := flow/corners.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_route.tcl flow/fences.tcl constraints/pseq_func.sdc \
+ECO_INPUTS := flow/corners.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_split.tcl flow/eco_route.tcl flow/fences.tcl constraints/pseq_func.sdc \
   $(BUILD)/route/inputs.sha256
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),,\

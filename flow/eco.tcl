@@ -7,6 +7,9 @@ if {[info exists ::env(PSEQ_BUILD)]} {
 set flow_dir [file dirname [info script]]
 
 read_db $build_dir/route/pseq.odb
+# All three corners: sign-off judges clock-pin slew at TT, and in run 18
+# it read data slew past its limit at TT and FF where SS met.
+set ::pseq_corners {ss tt ff}
 source $flow_dir/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/pseq_func.sdc
@@ -53,14 +56,25 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Clock nets with a slow edge
+# Clock nets with a slow edge at the registers
 # In run 9, sign-off read a 264 ps edge at SS on one gated branch net whose
 # four loads lie within 30 um of its driver: its wire had run round the
 # crowded middle of the core on M5 and M6, and the branch's late clock gave
-# the worst hold miss. A few leaf nets had 60 to 125 ps at their clock pins
-# (the limit at TT is 60). Each clock net whose worst load edge exceeds
-# 55 ps here gets the next stronger buffer as its driver, and its wires
-# are taken off below so that the router lays it again.
+# the worst hold miss. Sign-off's clock-pin limit is 60 ps at TT on the
+# clock pins of registers and SRAMs. Each clock net with such a pin above
+# 60 ps here (the worst of the three corners, which is SS on these wires,
+# 1 to 3 ps above TT) gets the next stronger buffer as its driver, and its
+# wires are taken off below so that the router lays it again. Nets that
+# drive only the tree's own buffers are left alone: run 18's ECO laid 22
+# clock nets again on a 55 ps test at SS that also counted buffer inputs;
+# one of them, the trunk net delaynet_50_core_clk, came back 21 um longer
+# and made the hold miss at FF, and one leaf at 56.6 ps came back at
+# 80.8 ps. On run 18's routed database the test at 60 ps picks the four
+# leaf nets whose register pins read over 57 ps at TT.
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
 set clock_reroute {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
@@ -73,13 +87,17 @@ foreach net [$block getNets] {
       set driver [$iterm getInst]
       continue
     }
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      error "no timing pin for [[$iterm getInst] getName] on clock net [$net getName]"
+      error "no timing pin for $name on clock net [$net getName]"
+    }
+    if {![dict exists $register_clock_pins [get_full_name $pin]]} {
+      continue
     }
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  if {$worst <= 55.0 || $driver eq "NULL"} {
+  if {$worst <= 60.0 || $driver eq "NULL"} {
     continue
   }
   set master [[$driver getMaster] getName]
@@ -163,6 +181,16 @@ source $flow_dir/eco_vt.tcl
 if {[worst_slack -max] < 0.0} {
   pseq_vt_swap_setup 5
 }
+
+# Long nets whose slew is set by their wire get a buffer for each group of
+# loads (flow/eco_split.tcl): at least 16 loads, a worst load above 85% of
+# the 320 ps limit at any corner, groups of at most 16 loads.
+source $flow_dir/eco_split.tcl
+set split_buffers [pseq_split_slow_nets 320.0 0.85 16 16 BUFx4f_ASAP7_75t_SL]
+puts "Long-net split: $split_buffers buffers"
+if {$split_buffers > 0 && [worst_slack -max] < 0.0} {
+  pseq_vt_swap_setup 3
+}
 if {[sta::max_slew_violation_count] > 0} {
   pseq_vt_swap_slew
 }
@@ -179,17 +207,33 @@ set slew_count [sta::max_slew_violation_count]
 puts [format "Setup %.1f ps, hold %.1f ps, %d slew violations" $setup_slack $hold_slack $slew_count]
 set setup_repair [expr {[info exists ::env(PSEQ_ECO_SETUP)] && $::env(PSEQ_ECO_SETUP) ne ""}]
 if {($setup_slack >= 0.0 || !$setup_repair) && $hold_slack >= 0.0 && $slew_count == 0
-    && [llength $clock_reroute] == 0 && $late_count == 0} {
+    && [llength $clock_reroute] == 0 && $late_count == 0 && $split_buffers == 0} {
   global_route -end_incremental
   puts "Nothing left to repair: the routed wires are kept"
   write_db $build_dir/eco/pseq.odb
   exit
 }
 
-# Repair slew and hold
+# Repair slew, then hold last
+# Hold is repaired after every other change, with a margin for the wires
+# that the route lays again. Run 18's hold moved by 9 ps at FF between the
+# ECO's reading and sign-off, its worst endpoints behind one re-laid trunk net. The
+# margin is the largest of 8, 6 and 4 ps that leaves at most 60 endpoints
+# to repair, so that the changed nets stay few enough for the kept wiring.
 repair_design -slew_margin 10 -cap_margin 10
+set hold_margin 3
+foreach margin {8 6 4} {
+  set near [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max [expr {$margin / 1.0}]]]
+  puts "Hold endpoints under $margin ps: $near"
+  if {$near <= 60} {
+    set hold_margin $margin
+    break
+  }
+}
+puts "Hold margin: $hold_margin ps"
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 
 # Repair setup only on request

@@ -7,13 +7,14 @@ supplies on M9. These notes tell you how to place, clock, reset and connect the 
 which views to use. What each port and register does is in "PSEQ interface", and the floorplan,
 clocking and budgets are in "PSEQ specification".
 
-This release (1.0) is the routed database of run 18. It is not signed off. The sign-off
-command's verdict on it is SIGNOFF FAIL: setup is met at every corner (+6.5 ps at SS), hold
-misses by 6.7 ps at FF (16 endpoints into the frame register file), 10 and 19 pins exceed the
-320 ps slew limit at TT and FF, and 13 clock pins have edges over 60 ps at TT (worst 79.9 ps).
-The views describe this design, misses included. Timing and power that rest on the kit's SRAM
-models, which have a typical view only, are estimates. The figures below that name run 12 were
-not measured again on run 18.
+These notes describe the routed database of run 19, which ran the changed ECO on run 18's
+routed database; release 1.0 (commit 10eb026) carries the notes of run 18. The block is not
+signed off. On run 19, the sign-off command met setup, hold, slew and capacitance at every corner
+(setup +4.0 ps at SS, hold +4.4 ps at FF); two clock pins have edges of 61.3 ps at TT against
+60 ps, and the port registers stand up to 31.5 ps from the mean clock arrival at SS against the
+specification's 30 ps. The views describe this design, misses included. Timing and power that
+rest on the kit's SRAM models, which have a typical view only, are estimates. The figures below
+that name run 12 or run 18 were not measured again on run 19.
 
 Build of this release
 ---------------------
@@ -129,10 +130,9 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 chip's tree so that the registers that exchange data with an instance see the clock at that
 instance's ``core_clk`` pin plus its mean arrival. The port registers lie within the skew below
 of that mean. The latest register, an insertion delay that no port register sees, is given for
-the chip's skew budget. The figures are run 18's: the latest register and the port registers
-from ``make clock_check`` with the sign-off command's extraction, the mean arrival from the
-sign-off run's clock figures. The port registers miss the specification's 30 ps by up to 5.8 ps
-at one channel output register (sign-off's own limit of 44.45 ps passes).
+the chip's skew budget. The figures are run 19's, from ``make clock_check`` with the sign-off
+command's extraction. The port registers miss the specification's 30 ps by up to 1.5 ps at SS at
+one channel's slot-word register (sign-off's own limit of 44.45 ps passes).
 
 .. list-table::
    :header-rows: 1
@@ -146,30 +146,30 @@ at one channel output register (sign-off's own limit of 44.45 ps passes).
      - latest register (ps)
      - port registers from the mean (ps)
    * - SS
-     - 309.5
-     - 394.4
-     - 35.8
+     - 310.2
+     - 390.2
+     - 31.5
      - 192.5
-     - 206.0
-     - 7.6
+     - 206.7
+     - 7.5
    * - TT
-     - 242.2
-     - 310.5
-     - 32.0
+     - 242.3
+     - 305.8
+     - 26.7
      - 149.2
-     - 161.0
+     - 162.2
      - 7.0
    * - FF
-     - 205.3
-     - 265.4
-     - 30.8
+     - 205.0
+     - 259.9
+     - 24.6
      - 125.0
-     - 136.0
-     - 6.8
+     - 137.5
+     - 6.7
 
 The Liberty views also carry the clock latency as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``core_clk`` (run 12: 236.4 and 371.5 ps at SS, 160.8 and 254.7 ps at
-FF, rising edge; run 18's views give their own). These are the earliest and latest registers with their spread. A tool that
+FF, rising edge; run 19's views give their own). These are the earliest and latest registers with their spread. A tool that
 balances to ``max_clock_tree_path`` clocks your registers about 68 ps (SS) later than the mean,
 which takes that much from the setup budget of every input, so give it the mean arrival instead.
 
@@ -231,7 +231,7 @@ both ``core_clk`` pins on the same edge, the flat timing of run 12 at sign-off c
 SS for the wire and its repeaters. The latest live ``nbr_result_out`` bit leaves 654.3 ps after
 the clock pin at the budgets' 10 fF load, and ``nbr_result_in[7]``, the most demanding bit, needs
 its data 80.2 ps before the next edge, after the 27 ps of setup uncertainty. In run 12 that bit missed its own 480 ps budget by 22.8 ps; in
-run 18 setup is met at every port, and this margin was not measured again. Take the skew between the two pins from the 127 ps.
+runs 18 and 19 setup is met at every port, and this margin was not measured again. Take the skew between the two pins from the 127 ps.
 Hold asks nothing of the wire.
 
 Timer sync
@@ -295,7 +295,7 @@ feeds its strap at five points 4 um apart. Place each instance so that your bump
 points, or the drop below does not hold.
 
 The block's static drop on the workload at TT (0.70 V), with the bump points as ideal supplies,
-in run 18 (its worst points) and run 12 (the table):
+in run 19 (its worst points) and run 12 (the table):
 
 .. list-table::
    :header-rows: 1
@@ -315,13 +315,14 @@ in run 18 (its worst points) and run 12 (the table):
      - 1.22% (8.5 mV)
      - x = 24.2, y = 98.8
 
-Run 18 read 2.44% (17.1 mV) on VDD at x = 11.4, y = 96.9 and 1.79% (12.5 mV) on VSS at
-x = 11.2, y = 131.8, which leaves 0.56% and 1.21% for the chip's grid.
+Run 19 read 2.44% (17.1 mV) on VDD at x = 11.4, y = 96.9 and 1.79% (12.6 mV) on VSS at
+x = 11.2, y = 131.8, which leaves 0.56% and 1.21% for the chip's grid (run 18 read the same to
+0.01%).
 
 The limit is 3% per rail for the block and the chip together, because the two drops add. The
 chip's drop from its supply to the bump points must therefore stay within the share left above.
 
-On the workload window at TT the block draws 42.7 mW in run 18, of which the eight SRAMs take
+On the workload window at TT the block draws 42.6 mW in run 19, of which the eight SRAMs take
 25.6 mW. Eight instances at this activity draw about 341 mW. The SRAM power comes
 from their typical-only views, and the activity from a simulation without cell delays, which
 leaves out glitch power, so these figures and the drop are estimates.
@@ -329,7 +330,7 @@ leaves out glitch power, so these figures and the drop are estimates.
 Views
 -----
 
-``make views`` writes the views from the final database (run 18: its ECO, then fill).
+``make views`` writes the views from the final database (run 19: its ECO, then fill).
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +372,7 @@ model, and an output has one clock to output for each edge, its latest. ``make v
 reads the LEF, each Liberty view in its own session and the functional SDC view in a top that
 instantiates the block (``tests/cases/pseq_chip.v``), times every port against the budgets, and
 compares each figure with the flat timing of the routed database on the sign-off command's
-SPEF. On run 18's views, after the check's fix for the SDC view's multicycle lines, it reads:
+SPEF. On run 19's views it reads:
 
 .. list-table::
    :header-rows: 1
@@ -385,22 +386,22 @@ SPEF. On run 18's views, after the check's fix for the SDC view's multicycle lin
      - same view
    * - Liberty against the flat timing without derates, 970 ports
      - within 4.4 ps
-     - within 2.6 ps
+     - within 2.8 ps
    * - Liberty optimism against sign-off (5% OCV), setup side
      - up to 35.7 ps
-     - up to 21.5 ps
+     - up to 19.6 ps
    * - Liberty optimism against sign-off, hold side
-     - up to 53.8 ps
-     - up to 30.7 ps
+     - up to 53.1 ps
+     - up to 32.7 ps
    * - worst port slack in the top against the budgets
-     - 43.6 ps (hold of ``ddc_strobe[5]``)
-     - 15.4 ps (hold of ``ddc_strobe[5]``)
+     - 46.4 ps (hold of ``ddc_strobe[4]``)
+     - 14.4 ps (hold of ``ddc_strobe[4]``)
    * - worst port slack in the flat timing with derates
-     - 22.7 ps (hold of ``ddc_strobe[5]``)
-     - 2.1 ps (hold of ``ddc_strobe[5]``)
+     - 27.2 ps (hold of ``ddc_strobe[4]``)
+     - 4.4 ps (hold of ``ddc_strobe[4]``)
 
 The largest optimism is on the outputs, whose earliest clock to output lies before the Liberty's
-single value even without derates (25.3 ps at SS). Use the Liberty views to place and optimize
+single value even without derates (25.0 ps at SS). Use the Liberty views to place and optimize
 the chip, and time the chip's paths to the instances for sign-off with ``pseq.v``, the SPEF of
 the corner and ``pseq_func.sdc``, or add the margins above to them. The Liberty also lists
 ``VDD`` and ``VSS`` as plain input pins. The SDC view holds two multicycle paths inside the

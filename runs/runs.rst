@@ -286,3 +286,14 @@ and the global router's overflow from run 6 on. Hold is the worst hold slack of 
      - 75,438 placed cells in sign-off's count
      - 11,257.7 cells, 21,089.1 with macros in the final database (56.31% at the floorplan)
      - Runs 16 to 18
+   * - 19
+     - 6759698, 4 lanes, flow of commit 10c98ea (ECO: three corners, long-net split, clock nets judged at register pins, hold last with a margin)
+     - ECO on run 18's routed database, fill, GDS, views, sign-off and the own scripts (``make signoff``; stages up to the detailed route are run 18's, their inputs unchanged)
+     - +4.0 at SS in sign-off (+4.0 on the ECO's reading after its threshold-voltage swaps, -13.6 before)
+     - 0 in sign-off
+     - +4.4 at FF in sign-off (+8.1 on the ECO's reading after its hold repair)
+     - 0
+     - 0 in the ECO's route of 187 nets after seven passes (1,691 after the first), 1 h 11 min at 12 threads
+     - 75,527 placed cells in sign-off's count
+     - 11,266.6 cells in sign-off's count
+     - Run 19

@@ -105,46 +105,6 @@ foreach net [$block getNets] {
   if {$master eq "BUFx12_ASAP7_75t_SL"} {
     $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
   }
-
-  # A leaf driver outside its loads' fence
-  # The tree's buffers join no region, so the leaf buffers of fenced
-  # registers stand outside the frame region's edge. In run 19 the leaf of
-  # u_phase_update's place_clk[9] stood 15 to 24 um west of its twelve
-  # loads, with 14.3 fF of wire, and read 61.3 ps at TT after its new
-  # route. A slow net's driver whose loads all lie in one region joins that
-  # region, and a driver more than 8 um from the middle of its loads moves
-  # there; the legalizer below then finds it a site.
-  set groups {}
-  set sum_x 0
-  set sum_y 0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    dict set groups [$inst getGroup] 1
-    set box [$inst getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr loads
-  }
-  set group [lindex [dict keys $groups] 0]
-  if {[dict size $groups] == 1 && $group ne "NULL" && [$driver getGroup] eq "NULL"} {
-    $group addInst $driver
-    puts "  driver joins [$group getName]"
-  }
-  set box [$driver getBBox]
-  set mid_x [expr {$sum_x / $loads}]
-  set mid_y [expr {$sum_y / $loads}]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set distance [expr {abs($mid_x - ([$box xMin] + [$box xMax]) / 2)
-    + abs($mid_y - ([$box yMin] + [$box yMax]) / 2)}]
-  if {$distance > 8 * $dbu} {
-    $driver setLocation [expr {$mid_x - [$box getDX] / 2}] [expr {$mid_y - [$box getDY] / 2}]
-    puts [format "  driver moved %.1f um to the middle of its %d loads" \
-      [expr {double($distance) / $dbu}] $loads]
-  }
   lappend clock_reroute $net
 }
 

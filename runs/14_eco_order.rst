@@ -1,5 +1,5 @@
-Run 19: the ECO's order, its clock nets and its long nets
-=========================================================
+Runs 19 and 20: the ECO's order, its clock nets and its long nets
+=================================================================
 
 Run 18's sign-off misses all came from its ECO: hold at FF, slew at TT and FF and the clock-pin
 slew at TT were met or smaller on its routed database before the ECO. Run 19 takes run 18's
@@ -132,6 +132,29 @@ The worst setup path is now ``u_reg_bus/index[1]`` into a lane's threshold clock
 (SS +4.0 ps), and the worst hold path the input ``ddc_strobe[4]`` into its lane's strobe register
 (FF +4.4 ps).
 
+Excerpts of the two worst paths in run 19's sign-off reports (times in ns; clock lines shortened
+to their ends)::
+
+    setup, func, SS: u_reg_bus/index[1]$_DFF_P_ -> gen_lane[1].u_lane/u_gate_threshold/u_icg (gating check)
+        0.3248 ^ u_reg_bus/index[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        0.3935 ^ u_reg_bus/index[1]$_DFF_P_/QN
+        0.6139 ^ u_reg_bus/wire17543/Y (BUFx6f_ASAP7_75t_L)     five repair buffers in series
+        0.6632 v u_reg_bus/_4782_/Y (INVx8_ASAP7_75t_L)          fanout 24
+        0.7801 v wire17185/Y (BUFx16f_ASAP7_75t_R)               fanout 33, 47.4 fF
+        0.9757 v u_reg_bus/_7004_/Y (OR3x2_ASAP7_75t_SL)
+        1.0272 ^ gen_lane[1].u_lane/u_gate_threshold/u_icg/ENA   data arrival
+        1.0930 ^ gen_lane[1].u_lane/u_gate_threshold/u_icg/CLK   capture clock
+        -0.0270 uncertainty, +0.0098 CRPR, -0.0447 setup      1.0312 required
+        0.0040 slack (MET)
+
+    hold, func, FF: ddc_strobe[4] -> gen_lane[4].u_lane/strobe$_SDFF_PP0_
+        0.1916   input external delay, from the clock at the SDC's reference register
+        0.2061 v input15118/Y (BUFx2_ASAP7_75t_L)
+        0.2245 v gen_lane[4].u_lane/strobe$_SDFF_PP0_/D          data arrival
+        0.2069 ^ gen_lane[4].u_lane/strobe$_SDFF_PP0_/CLK        capture clock
+        +0.0080 uncertainty, +0.0053 hold                        0.2202 required
+        0.0044 slack (MET)
+
 Own scripts: scan shift, four-state reset, both proofs and covers, the view check, the floorplan
 and scan check and the clock-gating check passed. The own clock check failed at SS only: the
 port register ``gen_ch[7].u_channel/gen_slot[0].word_value[39]`` stands +31.5 ps from the mean
@@ -153,3 +176,48 @@ copied from it before. The routed and final databases were not touched. ``make s
 the floorplan and final databases, the command that ``make check`` runs) was then run alone on
 run 19's final database and passed: SLVT 23.3% (17,608 of 75,527 cells), 12,884 frame cells,
 none outside the region (11.8% of the core), eight chains of 1,357 to 1,358 flops.
+
+Run 20: the slow leaves' drivers moved to their loads (stopped)
+---------------------------------------------------------------
+
+The two clock pins over the limit in run 19 hang on the leaf of the phase-update unit's place 9
+gate. Its BUFx16f stands at (66, 128) um, just west of the frame region's fence (x from 71.8 to
+109.9 um), and its twelve registers lie inside the fence at x = 81 to 90 um; the leaf carries
+14.3 fF of wire and reads 26 ps on the wire at TT. The tree's buffers join no region, so the
+leaves of fenced registers stand outside the fence. Commit 4f57b84 lets the driver of a slow
+clock net join its loads' region and moves it to the middle of its loads when it stands more
+than 8 um from them. Run 20 ran ``make eco`` with it on run 18's routed database, in a build of
+its own. The ECO's log::
+
+    Slow clock net clknet_1_1__leaf_u_ring_node\/gen_slice\[0\].gclk_slice: 84.6 ps
+      driver moved 21.6 um to the middle of its 7 loads
+    Slow clock net clknet_1_0__leaf_u_frame_rf\/frequency_clk\[14\]: 65.5 ps
+      driver joins frame_group
+      driver moved 20.1 um to the middle of its 13 loads
+    Slow clock net clknet_1_1__leaf_u_phase_update\/place_clk\[9\]: 62.4 ps
+      driver joins frame_group
+      driver moved 18.0 um to the middle of its 12 loads
+    Slow clock net clknet_4_6__leaf_u_reg_bus\/hold_clk\[3\]: 218.4 ps
+      driver moved 41.0 um to the middle of its 11 loads
+    max displacement           32.2 u      (24.0 in run 19)
+    ECO nets to route again: 187
+
+Every other step read as in run 19. The route into the kept wiring did not converge. Its first
+attempt read 1,740 and 94 violations after two passes and then stopped with DRT-1231 (a pin
+without an access point) at the D pin of ``u_frame_rf/gen_entry[3].frequency_value[19]``; the
+script took the wires off that cell's five nets and routed again. The second attempt read 1,831,
+168, 125 and 66 violations in its first four passes and then 65 in each of its last 42 passes.
+The two attempts took 1 h 53 min. Its report lists 25 shorts, 18 end-of-line keep-outs, 15 metal spacings, 4 end-of-line
+spacings and 3 cut spacings, most between the new split nets and their neighbours in the frame
+region, and one short on M6 between two nets of the register bus's ``hold_clk[3]`` tree. The
+script then began a route of the whole design, which takes about 2 h 40 min, and the run was
+stopped there. It has no routed database and no sign-off.
+
+Why the same 187 nets routed clean in run 19 and not here was not found. The moves put two
+clock buffers inside the frame region, where the legalizer had to make room (the largest move
+went from 24.0 to 32.2 um), and one buffer 41 um across the register bus's area; that the
+changed neighbourhoods left the router's first passes with more to repair is a guess that no
+probe has checked. The change was taken out again (commit d056011), so that the flow is run 19's,
+whose sign-off the figures come from. The leaves of fenced registers remain the cause of the last
+clock-pin misses; the next attempt should put the tree's leaf buffers inside the fence at the
+clock-tree stage, where nothing is routed yet, rather than on the routed database.

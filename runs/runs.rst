@@ -296,4 +296,15 @@ and the global router's overflow from run 6 on. Hold is the worst hold slack of 
      - 0 in the ECO's route of 187 nets after seven passes (1,691 after the first), 1 h 11 min at 12 threads
      - 75,527 placed cells in sign-off's count
      - 11,266.6 cells in sign-off's count
-     - Run 19
+     - Runs 19 and 20
+   * - 20
+     - 6759698, 4 lanes, flow of commit 4f57b84 (ECO: slow leaves' drivers join their loads' region and move to their middle)
+     - ECO on run 18's routed database; its route into the kept wiring stopped at 65 violations and the run was stopped
+     - +4.0 on the ECO's reading
+     -
+     - +8.1 on the ECO's reading
+     - 0
+     - 65 in the ECO's route of 187 nets: 1,740 and 94, then DRT-1231 and a second attempt of 46 passes (1,831, 168, 125, 66, then 65 in each)
+     -
+     -
+     - Runs 19 and 20

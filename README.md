@@ -22,7 +22,9 @@ The block is not signed off. The current figures come from run 19 (`runs/14_eco_
 routed database and then fill, GDS, views, the sign-off command and the own scripts. Its stages
 from synthesis to the detailed route are run 18's, from a clean checkout of c76ce7c; their inputs
 are the same at 10c98ea, so `make` found their hashes unchanged and ran none of them again. A
-`make signoff` of the whole flow from a clean checkout of this state has not been run.
+`make signoff` of the whole flow from a clean checkout of this state has not been run. The flow
+at this commit is the flow of 10c98ea; the commits since change records and documents, the
+pending list, and a change to the ECO that was tried in run 20 and taken out again.
 
 Run 19's sign-off met setup, hold, slew and capacitance at every corner and passed every other
 check but one: two clock pins read 61.3 ps at TT against the 60 ps clock-pin limit (clocks, on
@@ -98,8 +100,11 @@ Open:
 - Clock-pin slew at TT: 2 pins over 60 ps (61.3 ps), on the leaf of the phase-update unit's
   place 9 gate, whose buffer stands 15 to 24 um from its twelve registers outside the frame
   region's fence. The tree's buffers join no region, so the leaves of fenced registers stand
-  outside the fence. Commit 4f57b84 moves a slow leaf's driver into its loads' region and to
-  their middle; no sign-off has read that change yet.
+  outside the fence. Commit 4f57b84 moved a slow leaf's driver into its loads' region and to
+  their middle on the routed database; its run (run 20) did not route (65 violations left in the
+  kept wiring) and was stopped, and commit d056011 took the change out again
+  (`runs/14_eco_order.rst`). The next step is to put those leaf buffers inside the fence at the
+  clock-tree stage.
 - Port-register skew in the project's own clock check: +31.5 ps at SS against the
   specification's 30 ps, at one channel's slot-word register behind three of the tree's delay
   buffers; sign-off's own limit of 44.45 ps passes. `make signoff` therefore fails on

@@ -177,6 +177,22 @@ the floorplan and final databases, the command that ``make check`` runs) was the
 run 19's final database and passed: SLVT 23.3% (17,608 of 75,527 cells), 12,884 frame cells,
 none outside the region (11.8% of the core), eight chains of 1,357 to 1,358 flops.
 
+The verdict with the new pending list
+------------------------------------
+
+``signoff run signoff/pseq.toml -j 8`` alone on run 19's databases, at commit d34a0ea whose
+``signoff/pending`` holds the clock-pin row only, read::
+
+    PASS  lock         2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 61.287 ps (at most 60), u_phase_update/gen_place[9].step_value[6]$_DFF_P_/CLK; 2 of 10860 pins over [open: ...]
+    PASS  record       21 of 21 items passed
+    SIGNOFF OPEN pseq (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 31 minutes beside a CI run.
+
 Run 20: the slow leaves' drivers moved to their loads (stopped)
 ---------------------------------------------------------------
 

@@ -28,11 +28,14 @@ pending list, and a change to the ECO that was tried in run 20 and taken out aga
 
 Run 19's sign-off met setup, hold, slew and capacitance at every corner and passed every other
 check but one: two clock pins read 61.3 ps at TT against the 60 ps clock-pin limit (clocks, on
-the pending list). The command's verdict was SIGNOFF FAIL, because the pending list that the run
-carried still had rows for hold and slew with nothing left under them; `signoff/pending` now holds
-the clock-pin row alone, with which the same figures read SIGNOFF OPEN (not yet shown by a run).
-`make signoff` also fails on the own clock check, whose port-register skew at SS is 31.5 ps
-against the specification's 30 ps (sign-off's own limit of 44.45 ps passes).
+the pending list). Within `make signoff` the command's verdict was SIGNOFF FAIL, because the
+pending list that the run carried still had rows for hold and slew with nothing left under them.
+`signoff run` alone on the same databases with the present `signoff/pending` (the clock-pin row
+only), at commit d34a0ea, read **SIGNOFF OPEN**: 28 checks passed, lock and record among them
+(record compares the figures with `runs/signoff.csv`), clocks open, frozen, antenna, rebuilt,
+levels and faults not applicable. `make signoff` also fails on the own clock check, whose
+port-register skew at SS is 31.5 ps against the specification's 30 ps (sign-off's own limit of
+44.45 ps passes).
 
 Release 1.0 (`doc/release.rst`, commit 10eb026) is the earlier run 18, with the misses that that
 document lists; no later release has been cut.
@@ -109,9 +112,9 @@ Open:
   specification's 30 ps, at one channel's slot-word register behind three of the tree's delay
   buffers; sign-off's own limit of 44.45 ps passes. `make signoff` therefore fails on
   `clock_check`.
-- The sign-off verdict with the present pending list has not been shown by a run, and no
-  `make signoff` of the whole flow from a clean checkout has been run since run 18 (about
-  6.5 hours).
+- No `make signoff` of the whole flow from a clean checkout has been run since run 18 (about
+  6.5 hours); run 19 reused run 18's stages up to the detailed route, and the global route's
+  repair does not repeat exactly across machines (below).
 - The global route's estimate and a fresh route of the same database differ by up to 93 ps
   (run 16c) and by 12 ps (run 18), and the repair on the global route does not repeat exactly
   from one machine to the next (runs 17 and 18).
@@ -127,9 +130,9 @@ Open:
   little over the specification's width of about eight bits for a clock gate; their reason is
   written, and the power a gate would save while a channel is idle was not measured.
 
-CI (`.ci/run` under `env -i` with an empty HOME) passed 6 of 6 steps in 16 minutes at commit
-10eb026, on an otherwise idle machine; it runs the flow only up to placement, which the ECO
-changes since then do not reach.
+CI (`.ci/run` under `env -i` with an empty HOME, from a clean clone) passed 6 of 6 steps in
+17 minutes at commit d2dc658, beside a sign-off run; the later commits change documents, records,
+the pending list and the ECO, which CI does not reach.
 
 ## Running it
 

@@ -234,10 +234,244 @@ for {set round 1} {$round <= 5} {incr round} {
   estimate_parasitics -placement
 }
 
+# Clock buffers of fenced registers
+# The tree's buffers join no region, so the legalizer put the leaf buffers
+# of fenced registers outside the fence. In run 19 the leaf of the
+# phase-update unit's place 9 gate stood at x = 66 um, with its twelve
+# registers at x = 81 to 90 um inside the frame region (x from 71.8 um),
+# and its 14.3 fF of wire, half of it on M2 to M4, took the edge from
+# 10.8 ps at the driver to 61.3 ps at the farthest clock pin at TT, over
+# sign-off's 60 ps. A clock buffer whose loads all belong to one region,
+# directly or through other such buffers, joins that region here, so that
+# the legalizer keeps it among its loads.
+# The joined buffer moves to the middle of its loads' box; leaves join
+# first, so a buffer above them moves to where they now stand.
+proc pseq_move_to_loads {inst net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set box [$inst getBBox]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$box getDX] / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$box getDY] / 2}]
+  $inst setLocation $x $y
+}
+
+proc pseq_join_clock_regions {} {
+  set block [ord::get_db_block]
+  set joined {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [$inst findITerm Y]
+      if {$out eq "NULL"} {
+        continue
+      }
+      set net [$out getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set groups {}
+      set outside 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} {
+          continue
+        }
+        set group [[$iterm getInst] getGroup]
+        if {$group eq "NULL"} {
+          set outside 1
+          break
+        }
+        dict set groups [$group getName] $group
+      }
+      if {!$outside && [dict size $groups] == 1} {
+        set group [lindex [dict values $groups] 0]
+        $group addInst $inst
+        pseq_move_to_loads $inst $net
+        dict incr joined [$group getName]
+        set changed 1
+      }
+    }
+  }
+  dict for {group count} $joined {
+    puts "Clock buffers joining $group: $count"
+  }
+  return [tcl::mathop::+ 0 {*}[dict values $joined]]
+}
+pseq_join_clock_regions
+
 # Legalize the tree's buffers
 pseq_join_fences
 detailed_placement
 estimate_parasitics -placement
+
+# Take out delay buffers above late registers
+# The builder's latency balancing adds delay buffers from its own estimate
+# of each gated branch. On run 19's tree the timer read some of their
+# branches far after the mean: 192 registers of one envelope channel
+# 66 ps after it, and port registers up to 47.0 ps after it at SS, where
+# the port budgets allow 30 ps. The branch furthest after the mean loses
+# its delay buffer first, its loads joining the buffer's input net; the
+# change stays only if that branch comes nearer the mean by 5 ps or more
+# while no port register moves further from it (past -15 ps early) and the
+# latest register comes no later. Tried on run 19's tree at SS on the
+# placement estimate, nine of 21 buffers went, the port registers came to
+# -17.9 to +23.3 ps of the mean, and the latest register from 430.0 to
+# 394.5 ps.
+# Register clock pins below a clock buffer, through buffers and clock gates
+proc pseq_clock_cone {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst || ![$load isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|ICG)} [[[$load getInst] getMaster] getName]]} {
+        lappend pins {*}[pseq_clock_cone [$load getInst]]
+      } else {
+        lappend pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+# Offsets from the mean: the port registers' extremes and the latest register
+proc pseq_skew_figures {port_pins} {
+  set arrivals [core_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set late -1e9
+  set early 1e9
+  foreach name $port_pins {
+    if {[dict exists $arrivals $name]} {
+      set offset [expr {[dict get $arrivals $name] - $mean}]
+      set late [expr {max($late, $offset)}]
+      set early [expr {min($early, $offset)}]
+    }
+  }
+  return [list $mean $early $late [tcl::mathfunc::max {*}[dict values $arrivals]] $arrivals]
+}
+
+proc pseq_trim_delay_buffers {port_pins} {
+  set block [ord::get_db_block]
+  set removed 0
+  set tried {}
+  lassign [pseq_skew_figures $port_pins] mean early late latest arrivals
+  puts [format "Port registers %+.1f to %+.1f ps from the mean %.1f ps, latest register %.1f ps" $early $late $mean $latest]
+  while 1 {
+    # The latest cone first: the delay buffer whose registers stand furthest after the mean
+    set best ""
+    set best_median 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match delaybuf_*_core_clk $name] || [dict exists $tried $name]} {
+        continue
+      }
+      set offsets {}
+      foreach pin [pseq_clock_cone $inst] {
+        set full [get_full_name [get_pins $pin]]
+        if {[dict exists $arrivals $full]} {
+          lappend offsets [expr {[dict get $arrivals $full] - $mean}]
+        }
+      }
+      if {[llength $offsets] == 0} {
+        continue
+      }
+      set offsets [lsort -real $offsets]
+      set median [lindex $offsets [expr {[llength $offsets] / 2}]]
+      if {$median > 10.0 && $median > $best_median} {
+        set best $inst
+        set best_median $median
+        set best_offsets $offsets
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    set name [$best getName]
+    dict set tried $name 1
+    set master [$best getMaster]
+    set location [$best getLocation]
+    set orient [$best getOrient]
+    set in_net [[$best findITerm A] getNet]
+    set out_net [[$best findITerm Y] getNet]
+    set out_name [$out_net getName]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $best} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbInst_destroy $best
+    odb::dbNet_destroy $out_net
+    estimate_parasitics -placement
+    lassign [pseq_skew_figures $port_pins] new_mean new_early new_late new_latest new_arrivals
+    set cone_offsets {}
+    foreach iterm $loads {
+      foreach pin [pseq_clock_cone [$iterm getInst]] {
+        set full [get_full_name [get_pins $pin]]
+        if {[dict exists $new_arrivals $full]} {
+          lappend cone_offsets [expr {[dict get $new_arrivals $full] - $new_mean}]
+        }
+      }
+      set full [get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      if {[dict exists $new_arrivals $full]} {
+        lappend cone_offsets [expr {[dict get $new_arrivals $full] - $new_mean}]
+      }
+    }
+    set cone_offsets [lsort -real $cone_offsets]
+    set new_median [lindex $cone_offsets [expr {[llength $cone_offsets] / 2}]]
+    set keep [expr {abs($new_median) < abs($best_median) - 5.0 && $new_late <= $late + 0.5
+      && $new_early >= min($early, -15.0) && $new_latest <= $latest + 0.5}]
+    puts [format "%s %s: %d registers from median %+.1f to %+.1f ps; port registers %+.1f to %+.1f ps; latest %.1f ps" \
+      $name [expr {$keep ? "taken out" : "kept"}] [llength $best_offsets] $best_median $new_median $new_early $new_late $new_latest]
+    if {$keep} {
+      incr removed
+      lassign [list $new_mean $new_early $new_late $new_latest $new_arrivals] mean early late latest arrivals
+      continue
+    }
+    # Put the buffer back as it was
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $out_name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    estimate_parasitics -placement
+  }
+  return $removed
+}
+
+set trimmed [pseq_trim_delay_buffers $port_pins]
+puts "Delay buffers taken out: $trimmed"
 
 # Repair setup at the slow corner and hold at the fast one
 # The hold margin covers the step from estimated to extracted wires. The

@@ -308,3 +308,36 @@ and the global router's overflow from run 6 on. Hold is the worst hold slack of 
      -
      -
      - Runs 19 and 20
+   * - 21
+     - 6759698, 4 lanes, flow of commit 58f114f (run 19's flow), clean checkout
+     - ``make signoff`` stopped in the detailed route's first pass: the clock-tree stage turned two cells otherwise than run 18's, and the global-route repair parted from run 18's
+     - -31.30 at the end of the global-route stage; -67.9 on a fresh global route
+     - -451 on the fresh global route
+     - +6.10 at the end of the global-route stage
+     - 0
+     - 15,163 at 60% of the first pass when stopped
+     -
+     -
+     - Runs 21 to 23
+   * - 22
+     - 6759698, 4 lanes, commit 80db03c's first part (clock buffers join their loads' region)
+     - global route (run 18's placed database)
+     - -9.51 at the end of the stage; -0.20 on a fresh global route
+     - -0.20 on the fresh global route
+     - +9.48 at the end of the stage; +3.72 on the fresh global route
+     - 0
+     -
+     -
+     -
+     - Runs 21 to 23
+   * - 23
+     - 6759698, 4 lanes, commit 80db03c (and delay buffers above late branches come out)
+     - global route (run 18's placed database, 3 threads), then ``make signoff``
+     - +24.36 at the end of the stage; +2.36 on a fresh global route
+     - 0 on the fresh global route
+     - +9.61 at the end of the stage; +6.08 on the fresh global route
+     - 0
+     -
+     -
+     -
+     - Runs 21 to 23

@@ -22,9 +22,12 @@ The block is not signed off. The current figures come from run 19 (`runs/14_eco_
 routed database and then fill, GDS, views, the sign-off command and the own scripts. Its stages
 from synthesis to the detailed route are run 18's, from a clean checkout of c76ce7c; their inputs
 are the same at 10c98ea, so `make` found their hashes unchanged and ran none of them again. A
-`make signoff` of the whole flow from a clean checkout of this state has not been run. The flow
-at this commit is the flow of 10c98ea; the commits since change records and documents, the
-pending list, and a change to the ECO that was tried in run 20 and taken out again.
+`make signoff` of run 19's flow from a clean checkout (run 21, commit 58f114f) did not repeat
+run 18's databases: its clock-tree stage turned two cells otherwise, its global-route stage
+ended at -31.3 ps, and it was stopped in the detailed route (`runs/15_tree_fences_repeat.rst`).
+Since then the clock-tree stage changed (its buffers join their loads' fenced region, and delay
+buffers above late branches come out); run 23 takes that flow from run 18's placed database, and
+no sign-off of it is recorded here yet.
 
 Run 19's sign-off met setup, hold, slew and capacitance at every corner and passed every other
 check but one: two clock pins read 61.3 ps at TT against the 60 ps clock-pin limit (clocks, on

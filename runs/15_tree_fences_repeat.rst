@@ -49,9 +49,11 @@ Does the flow repeat?
 
 The clock-tree stage was run twice more from run 18's placed database, in two builds side by
 side at 4 threads: both gave run 21's database, byte for byte. The global-route stage run again
-from that database at 8 threads gave run 21's wire length and run 21's readings at each round
-(the global route's stage database: see below). The stages therefore repeat on this machine from
-the same inputs, at 4 and 8 threads, and run 18's clock-tree database is the one that differs.
+from that database at 8 threads gave run 21's readings at each round and run 21's database, byte
+for byte. Run 23's global-route stage (below), which ran at 3 threads, was run again from run
+23's tree at 8 threads and gave the same database, byte for byte. The stages therefore repeat
+on this machine from the same inputs, at 3, 4 and 8 threads, and run 18's clock-tree database
+is the one that differs.
 Run 18 ran on this machine and with this OpenROAD binary, from a clean checkout in another
 folder, a few hours earlier; what made its mirroring pass turn two cells the other way was not
 found. Two cells on one row were enough to move the global-route repair by 50 ps: its three

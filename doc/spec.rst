@@ -374,7 +374,12 @@ insertion delay.
 The tree is built of BUFx12 (SLVT). Each clock pin has a BUFx12 right inside it, because the
 constraints drive the pin from a BUFx2. The output registers of the envelope channels sit below
 small clock gates and come out of the tree early. Each group of these early port registers
-therefore gets a separate buffer ahead of its clock pins. Hold repair uses the PDK delay cells
+therefore gets a separate buffer ahead of its clock pins. A clock buffer whose loads all lie in
+one fenced region, directly or through other such buffers, joins that region and stands in the
+middle of its loads, so that the leaves of the fenced units are not legalized outside the fence.
+The tree builder balances gated branches with delay buffers from its own estimate. A delay
+buffer above a branch that the timer reads late is taken out when that brings the branch nearer
+the mean arrival and moves no port register further from it; otherwise it stays. Hold repair uses the PDK delay cells
 (HB), which the ORFS platform otherwise excludes along with all fractional-drive cells. With
 BUFx2 alone, hold repair took about 11,400 hold buffers, most of them at the SRAM inputs. With
 the delay cells it took about 1,900.

@@ -121,5 +121,53 @@ runs. Seven delay buffers came out. The own clock check on the tree's placement 
 The global-route stage read -34.93 / -14.65 ps before its first round, +29.31 / +7.79 before
 its third, and ended at +24.36 ps setup and +9.61 ps hold. A fresh global route of its database
 read +2.36 ps and +6.08 ps (worst at ``u_env_store1/u_mem/addr_in[5]``), with no overflow. With
-timing nearly met on both readings, run 23 went on to the detailed route, the ECO, the finish,
-the views and sign-off (``make signoff SIGNOFF_FLAGS=--record`` in the same build).
+timing nearly met on both readings, run 23 went on with ``make signoff SIGNOFF_FLAGS=--record``
+in the same build, at commit 80db03c (the flow of 1c5cd14).
+
+Run 23's detailed route and ECO
+-------------------------------
+
+The detailed route took 1 h 46 min at 12 threads (1 h 41 min in the router), against run 18's
+2 h 41 min: 32,101 violations after the first pass, then 5,548, 4,570, 184, 71, 28, 9, 9 and
+0, for 622,749 um of wire and 841,455 vias.
+
+The own clock check, run on the routed database before the ECO with the sign-off command's
+extraction that the ECO reads (``eco/extract``), one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` mean arrival (ps)
+     - latest register (ps)
+     - port registers from the mean (limit 30 ps)
+   * - SS
+     - 302.9 (run 19 after its ECO: 310.2)
+     - 353.7 (390.2)
+     - 16.6 (31.5)
+   * - TT
+     - 236.7 (242.3)
+     - 271.8 (305.8)
+     - 12.5 (26.7)
+   * - FF
+     - 200.3 (205.0)
+     - 227.3 (259.9)
+     - 11.1 (24.6)
+
+A probe of every register and SRAM clock pin at TT on the same extraction (the probe read run
+19's final database and sign-off SPEF as sign-off did: 2 pins over 60 ps, worst 61.3 ps) found
+9 pins over 60 ps on run 23's routed database: eight on the leaf of ``gen_ch[5].u_env``'s hold
+gate at about 121 ps and one ring-node register at 63.2 ps. No pin of the frame region is among
+them; the next worst pin not on those two leaves read 56.0 ps.
+
+The ECO read the extraction at -13.31 ps setup (TNS -36.08 ps) and +1.75 ps hold. It found
+three clock nets with a register pin over 60 ps at some corner, those two leaves and a second
+ring-node leaf (123.1, 68.5 and 63.7 ps), gave each a BUFx16f and a new route, and found no
+port register more than 25 ps after the mean (run 19's ECO found one). Its threshold-voltage
+swaps brought setup to +5.7 ps, the long-net split added 51 buffers, and hold repair at an 8 ps
+margin treated 16 endpoints; 130 nets were to be laid again (run 19: 187). The route into the
+kept wiring stopped at once with DRT-1231 at ``gen_ch[2].u_env/hold[8]/SE``; the script took
+the wires off that cell's five nets and began a second attempt, whose first pass left 2,203
+violations after 27 minutes. At the end of this session's work that route was still running in
+its second pass, and it ended with the session's stop: run 23 has no routed ECO database and no
+sign-off. The figures above are readings before the ECO, not sign-off figures.

@@ -21,13 +21,26 @@ The block is not signed off. The current figures come from run 19 (`runs/14_eco_
 `make signoff SIGNOFF_FLAGS=--record` at commit 10c98ea, which ran the changed ECO on run 18's
 routed database and then fill, GDS, views, the sign-off command and the own scripts. Its stages
 from synthesis to the detailed route are run 18's, from a clean checkout of c76ce7c; their inputs
-are the same at 10c98ea, so `make` found their hashes unchanged and ran none of them again. A
-`make signoff` of run 19's flow from a clean checkout (run 21, commit 58f114f) did not repeat
-run 18's databases: its clock-tree stage turned two cells otherwise, its global-route stage
-ended at -31.3 ps, and it was stopped in the detailed route (`runs/15_tree_fences_repeat.rst`).
-Since then the clock-tree stage changed (its buffers join their loads' fenced region, and delay
-buffers above late branches come out); run 23 takes that flow from run 18's placed database, and
-no sign-off of it is recorded here yet.
+are the same at 10c98ea, so `make` found their hashes unchanged and ran none of them again.
+
+The flow has changed since run 19, in the clock-tree stage only, and no sign-off of the changed
+flow exists yet (`runs/15_tree_fences_repeat.rst`):
+
+- A `make signoff` of run 19's flow from a clean checkout (run 21, commit 58f114f) did not
+  repeat run 18's databases: its clock-tree stage mirrored two cells otherwise, its global-route
+  stage ended at -31.3 ps of setup (-67.9 ps on a fresh global route), and it was stopped in the
+  detailed route. Run 21's tree and global-route stages, run again from the same inputs, repeat
+  byte for byte; why run 18's tree differs was not found. Run 19's figures are therefore not
+  what a clean checkout of its flow gives today.
+- The tree's buffers now join their loads' fenced region, and delay buffers above branches that
+  the timer reads late come out (commit 1c5cd14). Run 23 takes that flow from run 18's placed
+  database: its global-route stage ended at +24.4 ps setup and +9.6 ps hold, the detailed route
+  at 0 violations in 1 h 46 min, and on its routed database with the sign-off command's
+  extraction, before the ECO, the own clock check read the port registers within 16.6 ps of the
+  mean at SS (run 19: 31.5 ps) and the latest register at 353.7 ps (390.2 ps). Nine clock pins
+  read over 60 ps at TT there, all on two leaves that the ECO gives stronger drivers and new
+  routes; no pin of the frame region is among them. Run 23's ECO route was stopped in its second
+  attempt, so it has no sign-off.
 
 Run 19's sign-off met setup, hold, slew and capacitance at every corner and passed every other
 check but one: two clock pins read 61.3 ps at TT against the 60 ps clock-pin limit (clocks, on
@@ -41,7 +54,9 @@ port-register skew at SS is 31.5 ps against the specification's 30 ps (sign-off'
 44.45 ps passes).
 
 Release 1.0 (`doc/release.rst`, commit 10eb026) is the earlier run 18, with the misses that that
-document lists; no later release has been cut.
+document lists. No later release has been cut: run 21 showed that a clean checkout of run 19's
+flow does not give run 19's figures, so a release from them would not rebuild to its own
+verdict.
 
 ## Targets and results
 
@@ -103,27 +118,30 @@ Closed:
 
 Open:
 
-- Clock-pin slew at TT: 2 pins over 60 ps (61.3 ps), on the leaf of the phase-update unit's
-  place 9 gate, whose buffer stands 15 to 24 um from its twelve registers outside the frame
-  region's fence. The tree's buffers join no region, so the leaves of fenced registers stand
-  outside the fence. Commit 4f57b84 moved a slow leaf's driver into its loads' region and to
-  their middle on the routed database; its run (run 20) did not route (65 violations left in the
-  kept wiring) and was stopped, and commit d056011 took the change out again
-  (`runs/14_eco_order.rst`). The next step is to put those leaf buffers inside the fence at the
-  clock-tree stage.
-- Port-register skew in the project's own clock check: +31.5 ps at SS against the
-  specification's 30 ps, at one channel's slot-word register behind three of the tree's delay
-  buffers; sign-off's own limit of 44.45 ps passes. `make signoff` therefore fails on
-  `clock_check`.
-- No `make signoff` of the whole flow from a clean checkout has been run since run 18 (about
-  6.5 hours); run 19 reused run 18's stages up to the detailed route, and the global route's
-  repair does not repeat exactly across machines (below).
+- Clock-pin slew at TT: run 19 has 2 pins over 60 ps (61.3 ps), on the leaf of the
+  phase-update unit's place 9 gate, whose buffer stood 15 to 24 um from its twelve registers
+  outside the frame region's fence. Moving that buffer on the routed database did not route (run
+  20, `runs/14_eco_order.rst`). The tree stage now puts such buffers in their loads' region
+  (commit 1c5cd14); on run 23's routed database, before its ECO, no frame-region pin is over the
+  limit, and the nine pins over it lie on two leaves that the ECO treats. No sign-off has read
+  the changed flow yet (`runs/15_tree_fences_repeat.rst`).
+- Port-register skew in the project's own clock check: run 19 reads +31.5 ps at SS against the
+  specification's 30 ps (sign-off's own limit of 44.45 ps passes), so `make signoff` fails on
+  `clock_check` for run 19. Run 23's routed database reads 16.6 ps before its ECO, with the
+  tree's late delay buffers taken out; not yet read after an ECO or by sign-off.
+- The flow does not rebuild run 19: a clean checkout of its flow (run 21) mirrored two cells
+  otherwise in the tree stage, and the global route's three rounds of repair turned that into
+  -31.3 ps instead of +21.1 ps. The tree and global-route stages repeat byte for byte from the
+  same inputs on this machine (at 3, 4 and 8 threads); run 18's tree is the one that differs, and
+  the cause is not found. The repair rounds amplify small differences, since the last round's
+  moves are not timed again before the stage ends. No `make signoff` of the whole flow from a
+  clean checkout has passed through sign-off since run 18.
 - The global route's estimate and a fresh route of the same database differ by up to 93 ps
-  (run 16c) and by 12 ps (run 18), and the repair on the global route does not repeat exactly
-  from one machine to the next (runs 17 and 18).
+  (run 16c), 12 ps (run 18) and 37 ps (run 21).
 - The ECO's setup repair on sign-off's SPEF crashed in OpenROAD (`SizeUpMove`) with a placement
   estimate under it and runs only on request. Its route into the kept wiring still passes over
-  the whole die twice (about 25 minutes a pass at 12 threads) however few nets changed.
+  the whole die (about 25 minutes a pass at 12 threads) however few nets changed, and a DRT-1231
+  (a pin without an access point) starts it again from pin access, as in runs 20 and 23.
 - The ECO's new buffers (long-net split, hold, slew) are timed without wires until the route, so
   its reading of them is optimistic; the margins (85% of the slew limit, 8 ps of hold) are what
   covers that, and run 19 is the only run that measured them.
@@ -134,8 +152,8 @@ Open:
   written, and the power a gate would save while a channel is idle was not measured.
 
 CI (`.ci/run` under `env -i` with an empty HOME, from a clean clone) passed 6 of 6 steps in
-17 minutes at commit d2dc658, beside a sign-off run; the later commits change documents, records,
-the pending list and the ECO, which CI does not reach.
+16 minutes at commit 1c5cd14, beside a detailed route; the later commits change documents and
+records, which CI does not read.
 
 ## Running it
 

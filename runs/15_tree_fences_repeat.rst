@@ -168,6 +168,9 @@ swaps brought setup to +5.7 ps, the long-net split added 51 buffers, and hold re
 margin treated 16 endpoints; 130 nets were to be laid again (run 19: 187). The route into the
 kept wiring stopped at once with DRT-1231 at ``gen_ch[2].u_env/hold[8]/SE``; the script took
 the wires off that cell's five nets and began a second attempt, whose first pass left 2,203
-violations after 27 minutes. At the end of this session's work that route was still running in
-its second pass, and it ended with the session's stop: run 23 has no routed ECO database and no
-sign-off. The figures above are readings before the ECO, not sign-off figures.
+violations after 27 minutes; the next two passes left 856 and then 2,325 (about 25 minutes a
+pass at 12 threads, each over the whole die). The route was not converging, and the run was
+stopped in its fourth pass (about 2 h 25 min after the ECO's route began): run 23 has no routed
+ECO database and no sign-off. The figures above are readings before the ECO, not sign-off
+figures. Run 19's ECO route of 187 nets had converged in seven passes (1,691, 129, 67, 12, 3, 3,
+0); why this one rose again in its third pass was not looked into.

@@ -332,12 +332,12 @@ and the global router's overflow from run 6 on. Hold is the worst hold slack of 
      - Runs 21 to 23
    * - 23
      - 6759698, 4 lanes, commit 80db03c (and delay buffers above late branches come out)
-     - ``make grt`` from run 18's placed database (3 threads), then ``make signoff``: detailed route done, stopped in the ECO's route into the kept wiring
+     - ``make grt`` from run 18's placed database (3 threads), then ``make signoff``: detailed route done; the ECO's route into the kept wiring did not converge (second attempt after DRT-1231) and the run was stopped
      - +24.36 at the end of the global-route stage; +2.36 on a fresh global route; -13.31 on the ECO's reading of the routed database, +5.7 after its threshold-voltage swaps
      - 0 on the fresh global route; -36.08 on the ECO's reading
      - +9.61 at the end of the global-route stage; +6.08 on the fresh global route; +1.75 on the ECO's reading
      - 0
-     - 0 after nine passes of the detailed route (1 h 41 min at 12 threads); 2,203 after the first pass of the ECO's second route attempt
+     - 0 after nine passes of the detailed route (1 h 41 min at 12 threads); 2,203, 856 and 2,325 after the first three passes of the ECO's second route attempt
      -
      -
      - Runs 21 to 23

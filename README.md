@@ -39,8 +39,8 @@ flow exists yet (`runs/15_tree_fences_repeat.rst`):
   extraction, before the ECO, the own clock check read the port registers within 16.6 ps of the
   mean at SS (run 19: 31.5 ps) and the latest register at 353.7 ps (390.2 ps). Nine clock pins
   read over 60 ps at TT there, all on two leaves that the ECO gives stronger drivers and new
-  routes; no pin of the frame region is among them. Run 23's ECO route was stopped in its second
-  attempt, so it has no sign-off.
+  routes; no pin of the frame region is among them. Run 23's ECO route did not converge (2,203, 856,
+  then 2,325 violations in its second attempt) and was stopped, so it has no sign-off.
 
 Run 19's sign-off met setup, hold, slew and capacitance at every corner and passed every other
 check but one: two clock pins read 61.3 ps at TT against the 60 ps clock-pin limit (clocks, on

@@ -101,14 +101,15 @@ route: grt
 
 # Timing ECO on the routed database
 # The repairs read the sign-off tool's extraction of the routed database.
-ECO_INPUTS := flow/corners.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_split.tcl flow/eco_route.tcl flow/fences.tcl constraints/pseq_func.sdc \
+ECO_INPUTS := flow/corners.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_split.tcl flow/eco_route.tcl flow/eco_route.sh flow/fences.tcl constraints/pseq_func.sdc \
   $(BUILD)/route/inputs.sha256
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),,\
 	  signoff run signoff/pseq.toml --only parasitics -D build=$(BUILD) -D stage=route \
 	    --out $(BUILD)/eco/extract && \
 	  PSEQ_ECO_SPEF_DIR=$(BUILD)/eco/extract/parasitics \
-	    openroad -no_init -threads $(ROUTE_CORES) -exit flow/eco.tcl)
+	    openroad -no_init -threads $(ROUTE_CORES) -exit flow/eco.tcl && \
+	  flow/eco_route.sh $(BUILD) $(ROUTE_CORES))
 
 # Fill, the final database, netlist and GDS
 # The GDS merges the kit's cell layouts into the routed DEF. The SRAM

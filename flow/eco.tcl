@@ -20,6 +20,14 @@ set_propagated_clock [all_clocks]
 source $flow_dir/fences.tcl
 set block [ord::get_db_block]
 file mkdir $build_dir/eco
+# Outputs of an earlier ECO in this folder would pass for this one's
+foreach stale {pseq.odb pseq_unrouted.odb route_mode drc.rpt antenna.rpt} {
+  file delete -force $build_dir/eco/$stale
+}
+foreach stale [glob -nocomplain $build_dir/eco/retry_pins_*.txt $build_dir/eco/route_*.log \
+    $build_dir/eco/pseq_failed.odb] {
+  file delete -force $stale
+}
 
 # Routing layers as in the global and detailed routes
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -284,7 +292,47 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $changed] {
+# Nets of the cells beside a changed cell
+# A route on a routed database stops with DRT-1231 (a pin without an access
+# point) on a cell that the repair did not touch: run 10 at a scan enable
+# pin in u_frame_rf, run 23 at gen_ch[2].u_env/hold[8]/SE. Such a cell
+# stands beside a new or moved one, whose shapes take its pin's access
+# points. The signal nets of every cell within two sites of a changed cell
+# in the same row are therefore laid again too, clock nets excepted, since
+# a re-laid clock net moves the tree's timing (run 18's ECO).
+set dbu [$block getDbUnitsPerMicron]
+set gap [expr {round(0.108 * $dbu)}]
+set rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbour_nets {}
+set neighbour_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [pseq_layout $inst]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 other
+    if {$other eq $inst || $x0 > [$box xMax] + $gap || $x1 < [$box xMin] - $gap} {
+      continue
+    }
+    incr neighbour_cells
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+          || [dict exists $changed [$net getName]]} {
+        continue
+      }
+      dict set neighbour_nets [$net getName] $net
+    }
+  }
+}
+puts "Cells beside changed cells: $neighbour_cells, with [dict size $neighbour_nets] more nets to lay again"
+foreach net [concat [dict values $changed] [dict values $neighbour_nets]] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -297,7 +345,13 @@ puts "ECO nets to route again: $::pseq_eco_changed"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/eco/congestion.rpt
 
 # Route the changed nets
-# The repaired, legalized database is kept, so that the routing can be
-# run again alone (flow/eco_route.tcl) without the repairs.
+# The repaired, legalized database is kept, and flow/eco_route.sh routes it
+# in OpenROAD processes of their own (flow/eco_route.tcl). A small ECO (300
+# changed nets at most, the neighbours' nets not counted) is routed into the
+# kept wiring of the other nets; a larger one lays every signal net again.
 write_db $build_dir/eco/pseq_unrouted.odb
-source $flow_dir/eco_route.tcl
+set mode [expr {$::pseq_eco_changed <= 300 ? "kept" : "full"}]
+set out [open $build_dir/eco/route_mode w]
+puts $out $mode
+close $out
+puts "ECO route mode: $mode"

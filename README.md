@@ -179,7 +179,7 @@ ends with a line of the form `6 passed, 0 failed`. Other targets:
 | `make cts` | clock trees, port-register balancing, setup repair at SS and hold repair at FF |
 | `make grt` | global routing, and slew, setup and hold repair on its wires in three rounds |
 | `make route` | detailed routing |
-| `make eco` | sign-off extraction of the routed design, then on it at SS, TT and FF: stronger drivers and new routes for clock leaves with a slow register pin, threshold-voltage swaps, a buffer for each group of loads on long RC-limited nets (`flow/eco_split.tcl`), slew repair, and hold repair last with a margin (setup repair only with `PSEQ_ECO_SETUP`); then a detailed route of the changed nets into the kept wiring, or of the whole design when that leaves a violation or more than 300 nets changed (`flow/eco_route.tcl`, which can also run alone) |
+| `make eco` | sign-off extraction of the routed design, then on it at SS, TT and FF: stronger drivers and new routes for clock leaves with a slow register pin, threshold-voltage swaps, a buffer for each group of loads on long RC-limited nets (`flow/eco_split.tcl`), slew repair, and hold repair last with a margin (setup repair only with `PSEQ_ECO_SETUP`); then a detailed route of the changed nets, and of the signal nets of the cells beside them, into the kept wiring, or of the whole design when that leaves a violation or more than 300 nets changed; each route attempt runs in an OpenROAD process of its own, and an attempt that stops on a pin without an access point (DRT-1231) is followed by one with that cell's wires taken off too (`flow/eco_route.sh`, `flow/eco_route.tcl`) |
 | `make finish` | fill, final database, netlist, DEF, GDS, routed timing report and picture |
 | `make views` | LEF, Liberty at SS and FF, netlists, SPEF and SDC in `build/pseq/views` |
 | `make views_check` | the views in a chip-side top against the routed database's pins and flat port timing at SS and FF |

@@ -7,14 +7,12 @@ supplies on M9. These notes tell you how to place, clock, reset and connect the 
 which views to use. What each port and register does is in "PSEQ interface", and the floorplan,
 clocking and budgets are in "PSEQ specification".
 
-These notes describe the routed database of run 19, which ran the changed ECO on run 18's
-routed database; release 1.0 (commit 10eb026) carries the notes of run 18. The block is not
-signed off. On run 19, the sign-off command met setup, hold, slew and capacitance at every corner
-(setup +4.0 ps at SS, hold +4.4 ps at FF); two clock pins have edges of 61.3 ps at TT against
-60 ps, and the port registers stand up to 31.5 ps from the mean clock arrival at SS against the
-specification's 30 ps. The views describe this design, misses included. Timing and power that
-rest on the kit's SRAM models, which have a typical view only, are estimates. The figures below
-that name run 12 or run 18 were not measured again on run 19.
+These notes describe the routed database of run 24, the design of release 1.1. The sign-off
+command signed it off (SIGNOFF PASS): setup, hold, slew, capacitance and the clock-pin slew are
+met at every corner (setup +7.3 ps at SS, hold +8.1 ps at FF), and the port registers stand
+within 16.7 ps of the mean clock arrival at SS. Timing and power that rest on the kit's SRAM
+models, which have a typical view only, are estimates. The figures below that name run 12 were
+not measured again on run 24.
 
 Build of this release
 ---------------------
@@ -130,9 +128,9 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 chip's tree so that the registers that exchange data with an instance see the clock at that
 instance's ``core_clk`` pin plus its mean arrival. The port registers lie within the skew below
 of that mean. The latest register, an insertion delay that no port register sees, is given for
-the chip's skew budget. The figures are run 19's, from ``make clock_check`` with the sign-off
-command's extraction. The port registers miss the specification's 30 ps by up to 1.5 ps at SS at
-one channel's slot-word register (sign-off's own limit of 44.45 ps passes).
+the chip's skew budget. The figures are run 24's, from ``make clock_check`` with the sign-off
+command's extraction. The port registers stand within the specification's 30 ps at every
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -146,31 +144,31 @@ one channel's slot-word register (sign-off's own limit of 44.45 ps passes).
      - latest register (ps)
      - port registers from the mean (ps)
    * - SS
-     - 310.2
-     - 390.2
-     - 31.5
-     - 192.5
-     - 206.7
-     - 7.5
+     - 303.0
+     - 354.6
+     - 16.7
+     - 192.0
+     - 203.8
+     - 8.1
    * - TT
-     - 242.3
-     - 305.8
-     - 26.7
-     - 149.2
-     - 162.2
-     - 7.0
+     - 236.7
+     - 272.5
+     - 12.6
+     - 148.8
+     - 161.1
+     - 7.4
    * - FF
-     - 205.0
-     - 259.9
-     - 24.6
-     - 125.0
-     - 137.5
-     - 6.7
+     - 200.3
+     - 227.7
+     - 11.2
+     - 124.6
+     - 137.4
+     - 7.0
 
 The Liberty views also carry the clock latency as ``min_clock_tree_path`` and
-``max_clock_tree_path`` of ``core_clk`` (run 12: 236.4 and 371.5 ps at SS, 160.8 and 254.7 ps at
-FF, rising edge; run 19's views give their own). These are the earliest and latest registers with their spread. A tool that
-balances to ``max_clock_tree_path`` clocks your registers about 68 ps (SS) later than the mean,
+``max_clock_tree_path`` of ``core_clk`` (run 24: 252.5 and 353.0 ps at SS, 169.6 and 227.2 ps at
+FF, rising edge). These are the earliest and latest registers with their spread. A tool that
+balances to ``max_clock_tree_path`` clocks your registers about 50 ps (SS) later than the mean,
 which takes that much from the setup budget of every input, so give it the mean arrival instead.
 
 Resets
@@ -231,7 +229,7 @@ both ``core_clk`` pins on the same edge, the flat timing of run 12 at sign-off c
 SS for the wire and its repeaters. The latest live ``nbr_result_out`` bit leaves 654.3 ps after
 the clock pin at the budgets' 10 fF load, and ``nbr_result_in[7]``, the most demanding bit, needs
 its data 80.2 ps before the next edge, after the 27 ps of setup uncertainty. In run 12 that bit missed its own 480 ps budget by 22.8 ps; in
-runs 18 and 19 setup is met at every port, and this margin was not measured again. Take the skew between the two pins from the 127 ps.
+runs 18, 19 and 24 setup is met at every port, and this margin was not measured again. Take the skew between the two pins from the 127 ps.
 Hold asks nothing of the wire.
 
 Timer sync
@@ -295,7 +293,7 @@ feeds its strap at five points 4 um apart. Place each instance so that your bump
 points, or the drop below does not hold.
 
 The block's static drop on the workload at TT (0.70 V), with the bump points as ideal supplies,
-in run 19 (its worst points) and run 12 (the table):
+in run 24's sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -306,31 +304,27 @@ in run 19 (its worst points) and run 12 (the table):
      - left for the chip's grid
      - worst point in the block
    * - ``VDD``
-     - 2.32% (16.2 mV)
-     - 0.68% (4.8 mV)
-     - x = 11.3, y = 130.4, in the lanes west of the first VDD strap, which feeds that strip
+     - 2.43% (17.0 mV)
+     - 0.57% (4.0 mV)
+     - x = 11.4, y = 96.9, in the lanes west of the first VDD strap, which feeds that strip
        from one side only
    * - ``VSS``
-     - 1.78% (12.5 mV)
-     - 1.22% (8.5 mV)
-     - x = 24.2, y = 98.8
-
-Run 19 read 2.44% (17.1 mV) on VDD at x = 11.4, y = 96.9 and 1.79% (12.6 mV) on VSS at
-x = 11.2, y = 131.8, which leaves 0.56% and 1.21% for the chip's grid (run 18 read the same to
-0.01%).
+     - 1.79% (12.5 mV)
+     - 1.21% (8.5 mV)
+     - x = 11.2, y = 131.8
 
 The limit is 3% per rail for the block and the chip together, because the two drops add. The
 chip's drop from its supply to the bump points must therefore stay within the share left above.
 
-On the workload window at TT the block draws 42.6 mW in run 19, of which the eight SRAMs take
-25.6 mW. Eight instances at this activity draw about 341 mW. The SRAM power comes
+On the workload window at TT the block draws 42.55 mW in run 24, of which the eight SRAMs take
+25.6 mW. Eight instances at this activity draw about 340 mW. The SRAM power comes
 from their typical-only views, and the activity from a simulation without cell delays, which
 leaves out glitch power, so these figures and the drop are estimates.
 
 Views
 -----
 
-``make views`` writes the views from the final database (run 19: its ECO, then fill).
+``make views`` writes the views from the final database (run 24: its ECO, then fill).
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +366,7 @@ model, and an output has one clock to output for each edge, its latest. ``make v
 reads the LEF, each Liberty view in its own session and the functional SDC view in a top that
 instantiates the block (``tests/cases/pseq_chip.v``), times every port against the budgets, and
 compares each figure with the flat timing of the routed database on the sign-off command's
-SPEF. On run 19's views it reads:
+SPEF. On run 24's views it reads:
 
 .. list-table::
    :header-rows: 1
@@ -386,22 +380,22 @@ SPEF. On run 19's views it reads:
      - same view
    * - Liberty against the flat timing without derates, 970 ports
      - within 4.4 ps
-     - within 2.8 ps
+     - within 2.0 ps
    * - Liberty optimism against sign-off (5% OCV), setup side
-     - up to 35.7 ps
-     - up to 19.6 ps
+     - up to 34.9 ps
+     - up to 20.3 ps
    * - Liberty optimism against sign-off, hold side
-     - up to 53.1 ps
-     - up to 32.7 ps
+     - up to 52.9 ps
+     - up to 30.2 ps
    * - worst port slack in the top against the budgets
-     - 46.4 ps (hold of ``ddc_strobe[4]``)
-     - 14.4 ps (hold of ``ddc_strobe[4]``)
+     - 62.4 ps (hold of ``nbr_result_in[7]``)
+     - 26.2 ps (hold of ``nbr_result_in[7]``)
    * - worst port slack in the flat timing with derates
-     - 27.2 ps (hold of ``ddc_strobe[4]``)
-     - 4.4 ps (hold of ``ddc_strobe[4]``)
+     - 42.2 ps (hold of ``nbr_result_in[7]``)
+     - 13.7 ps (hold of ``nbr_result_in[7]``)
 
 The largest optimism is on the outputs, whose earliest clock to output lies before the Liberty's
-single value even without derates (25.0 ps at SS). Use the Liberty views to place and optimize
+single value even without derates (24.7 ps at SS). Use the Liberty views to place and optimize
 the chip, and time the chip's paths to the instances for sign-off with ``pseq.v``, the SPEF of
 the corner and ``pseq_func.sdc``, or add the margins above to them. The Liberty also lists
 ``VDD`` and ``VSS`` as plain input pins. The SDC view holds two multicycle paths inside the

@@ -391,8 +391,8 @@ The grid has rails on M1 and M2 and straps on M5 and M6. M8 and M9 carry power o
 M1 to M7. The drop limit is 3% of the supply on each rail. The power and drop analysis runs at
 TT (0.70 V), where 3% is 21 mV. The static drop of the block, from the assumed bumps described
 below, adds to the drop in the chip grid. The chip therefore gets what the block leaves of the
-3%. In runs 18 (release 1.0) and 19 the block dropped 2.44% on VDD and 1.79% on VSS, which
-leaves 0.56% and 1.21%.
+3%. In run 24 (release 1.1) the block dropped 2.43% on VDD and 1.79% on VSS, which leaves
+0.57% and 1.21%.
 
 The drop is computed from feed points at the chip bumps. The bumps are assumed on a 50 um array
 for each rail, with VDD and VSS offset by 25 um, and each is fed over the footprint of its pad on

@@ -341,3 +341,14 @@ and the global router's overflow from run 6 on. Hold is the worst hold slack of 
      -
      -
      - Runs 21 to 23
+   * - 24
+     - 6759698, 4 lanes, flow of commit e76f057 (ECO route attempts in processes of their own), clean clone
+     - ``make route`` at 202eff3, then ``make signoff SIGNOFF_FLAGS=--record`` at 0f7f940 (stage inputs up to the route unchanged): every stage to GDS and the views, sign-off and the own scripts; SIGNOFF PASS
+     - +7.3 at SS in sign-off (+5.7 on the ECO's reading after its threshold-voltage swaps, -13.31 before; +24.36 at the end of the global-route stage)
+     - 0 in sign-off
+     - +8.1 at FF in sign-off (+8.1 on the ECO's reading after its hold repair)
+     - 0
+     - 0 after nine passes of the detailed route (54 min in the router at 12 threads); the ECO's route of 130 changed nets and 240 beside them: DRT-1231 in the first attempt, then 0 after seven passes in the second (2,614 after the first), 26 min
+     - 61,457 logic cells in sign-off's count; 75,246 in the final netlist
+     - 11,235.4 cells in sign-off's count
+     - Run 24

@@ -9,91 +9,66 @@ flat on ASAP7 at 1.125 GHz (889 ps, SS, 0.63 V, 100 C) with eight kit SRAM macro
 
 ![Routed PSEQ](doc/pseq_layout.png)
 
-The picture shows run 19 after its ECO and fill, without the power grid: the weight stores and
-lanes at the west edge, the command tables and the fenced frame region in the centre, and the
-envelope stores in two columns facing the east pins. `flow/report_final.tcl` wrote it with
-OpenROAD's `save_image` from run 19's final database, and it was scaled to 420 pixels wide with
-ImageMagick.
+The picture shows run 24's final database, without the power grid: the weight stores and lanes
+at the west edge, the command tables and the fenced frame region in the centre, and the envelope
+stores in two columns facing the east pins. `flow/report_final.tcl` wrote it with OpenROAD's
+`save_image`, and it was scaled to 420 pixels wide with ImageMagick.
 
 ## Status
 
-The block is not signed off. The current figures come from run 19 (`runs/14_eco_order.rst`):
-`make signoff SIGNOFF_FLAGS=--record` at commit 10c98ea, which ran the changed ECO on run 18's
-routed database and then fill, GDS, views, the sign-off command and the own scripts. Its stages
-from synthesis to the detailed route are run 18's, from a clean checkout of c76ce7c; their inputs
-are the same at 10c98ea, so `make` found their hashes unchanged and ran none of them again.
+The block is signed off: run 24 read **SIGNOFF PASS** (28 checks passed; frozen, antenna,
+rebuilt, levels, faults and record not applicable), and every own script passed ("make
+signoff: every step passed"). Run 24 (`runs/16_eco_route_processes.rst`) is two `make` calls in
+one clean clone, in a new, empty build folder: `make route` at commit 202eff3, then `make signoff
+SIGNOFF_FLAGS=--record` at commit 0f7f940. The commits between them change only the ECO stage's
+scripts and rule, the README and the pending list, so `make` found the hashes of the stages up to
+the detailed route unchanged and ran none of them again; the ECO and every later stage ran at
+0f7f940. The figures below are run 24's, and `runs/signoff.csv` holds them (commit ef8c2d1).
 
-The flow has changed since run 19, in the clock-tree stage only, and no sign-off of the changed
-flow exists yet (`runs/15_tree_fences_repeat.rst`):
+The run repeated run 23's readings from synthesis to the ECO's repairs. Run 23's ECO route had
+not converged because its retry after a DRT-1231 (a pin without an access point) ran in the
+same OpenROAD session, whose router keeps the first call's state; each route attempt now runs in
+a process of its own, and run 24's second attempt converged in seven passes.
 
-- A `make signoff` of run 19's flow from a clean checkout (run 21, commit 58f114f) did not
-  repeat run 18's databases: its clock-tree stage mirrored two cells otherwise, its global-route
-  stage ended at -31.3 ps of setup (-67.9 ps on a fresh global route), and it was stopped in the
-  detailed route. Run 21's tree and global-route stages, run again from the same inputs, repeat
-  byte for byte; why run 18's tree differs was not found. Run 19's figures are therefore not
-  what a clean checkout of its flow gives today.
-- The tree's buffers now join their loads' fenced region, and delay buffers above branches that
-  the timer reads late come out (commit 1c5cd14). Run 23 takes that flow from run 18's placed
-  database: its global-route stage ended at +24.4 ps setup and +9.6 ps hold, the detailed route
-  at 0 violations in 1 h 46 min, and on its routed database with the sign-off command's
-  extraction, before the ECO, the own clock check read the port registers within 16.6 ps of the
-  mean at SS (run 19: 31.5 ps) and the latest register at 353.7 ps (390.2 ps). Nine clock pins
-  read over 60 ps at TT there, all on two leaves that the ECO gives stronger drivers and new
-  routes; no pin of the frame region is among them. Run 23's ECO route did not converge (2,203, 856,
-  then 2,325 violations in its second attempt) and was stopped, so it has no sign-off.
-
-Run 19's sign-off met setup, hold, slew and capacitance at every corner and passed every other
-check but one: two clock pins read 61.3 ps at TT against the 60 ps clock-pin limit (clocks, on
-the pending list). Within `make signoff` the command's verdict was SIGNOFF FAIL, because the
-pending list that the run carried still had rows for hold and slew with nothing left under them.
-`signoff run` alone on the same databases with the present `signoff/pending` (the clock-pin row
-only), at commit d34a0ea, read **SIGNOFF OPEN**: 28 checks passed, lock and record among them
-(record compares the figures with `runs/signoff.csv`), clocks open, frozen, antenna, rebuilt,
-levels and faults not applicable. `make signoff` also fails on the own clock check, whose
-port-register skew at SS is 31.5 ps against the specification's 30 ps (sign-off's own limit of
-44.45 ps passes).
-
-Release 1.0 (`doc/release.rst`, commit 10eb026) is the earlier run 18, with the misses that that
-document lists. No later release has been cut: run 21 showed that a clean checkout of run 19's
-flow does not give run 19's figures, so a release from them would not rebuild to its own
-verdict.
+Release 1.1 (`doc/release.rst`) is run 24. The earlier release 1.0 (commit 10eb026, run 18) is
+not signed off and no longer rebuilds to its own figures (run 21).
 
 ## Targets and results
 
 Sign-off rows are the command's own timing on its extraction at SS, TT and FF with 5% derates
 (10% on the SRAMs), 27 ps of setup and 8 ps of hold uncertainty. Timing and power that rest on
-the SRAMs' typical-only views are estimates. Run 19 is `make signoff SIGNOFF_FLAGS=--record` at
-commit 10c98ea on run 18's routed database (above).
+the SRAMs' typical-only views are estimates. "Run 24" is `make signoff SIGNOFF_FLAGS=--record`
+at commit 0f7f940 in the clean clone described above.
 
 | target | limit | measured | run and commit |
 | --- | --- | --- | --- |
-| setup, func | no negative slack | SS +4.0 ps, TT +144.8, FF +197.1 | run 19 sign-off, 10c98ea |
-| setup, shift | no negative slack | met at every corner (SS +842 ps) | run 19 sign-off, 10c98ea |
-| hold, func and shift | no negative slack | SS +19.2 ps, TT +13.0, FF +4.4 (worst from the input `ddc_strobe[4]` to its lane's strobe register) | run 19 sign-off, 10c98ea |
-| slew | 320 ps | none over at any corner, worst 300.1 ps at SS | run 19 sign-off, 10c98ea |
-| capacitance | Liberty's limits | none over, worst 15.9 of 23.0 fF | run 19 sign-off, 10c98ea |
-| clock-pin slew | 60 ps at TT | missed: 2 of 10,860 pins over, worst 61.3 ps at `u_phase_update/gen_place[9].step_value[6]` | run 19 sign-off, 10c98ea |
-| port registers | within 30 ps of the mean clock arrival (the specification); sign-off's own limit 44.45 ps | missed at SS: +31.5 ps at `gen_ch[7].u_channel/gen_slot[0].word_value[39]`; TT +26.7, FF +24.6; sign-off's check passes | run 19, `make clock_check` and sign-off |
-| insertion delay | 444 ps at most | latest register 390.2 ps at SS, 305.8 at TT, 259.9 at FF (mean 310.2, 242.3, 205.0); ring clock 206.7 at SS | run 19, `make clock_check` |
-| setup and hold on the global route's estimate | no negative slack, 50 ps setup margin | +21.1 ps setup, +7.2 ps hold at the end of the stage; a fresh global route of the same database read +9.1 and -9.9 ps | run 18, c76ce7c (the stage that run 19 reused) |
-| structure, crossings, equivalence, placement, grid, routing, LVS, DRC, parasitics, corners, macros, sdc, constrained, exceptions, gate-level simulation | pass | pass; DRC ran the deck (258 rules) on 75 of the die's 374 windows, and 38,714 markers in 18 rules that stock blocks also break are not judged; LVS traced metal and vias to the cells' pins (the kit has no LVS deck) | run 19 sign-off, 10c98ea |
-| power, IR drop | drop at most 3% | 42.6 mW at TT in the workload window (SRAMs 25.6 mW), drop 2.44% on VDD and 1.79% on VSS | run 19 sign-off, 10c98ea |
-| detailed routing | no violation | run 18's route: 0 after seven passes, 2 h 41 min at 12 threads; run 19's ECO route of 187 nets into the kept wiring: 0 after seven passes, 1 h 11 min; 629,822 um | runs 18 and 19 |
-| global routing | no overflow | 0 (21.46% of tracks in use) | run 18, c76ce7c |
-| outline | die at most 35,484 um2, height over width 1.32 to 1.345 | 163.458 x 217.080 um, 35,483.5 um2, 1.328; fixed in the floorplan | run 19 sign-off and floorplan check |
-| starting utilization | reported | 56.31% | run 18's floorplan |
-| clock gating | every ungated register with a reason | 87.9% of 10,859 flops gated, every ungated group has a reason | run 19, `make clock_gating` |
-| hand-off views | pins and port timing match the routed database | pins 1,082 of 1,082 to the nm; Liberty within 4.4 ps of the flat timing at SS; every port meets its budget in the top (worst 46.4 ps SS, 14.4 ps FF) | run 19, `make views_check` |
-| readout throughput | 2.0 cycles a sample at most | 2.0 | bench workload, RTL of 6759698 |
-| feedback latency | 12 cycles at most | 12 | bench workload, RTL of 6759698 |
-| SLVT share | 32% of cells at most | 23.3% (17,608 of 75,527 cells) | run 19, floorplan and scan check |
-| fenced frame region | 15% of the core at most, every cell inside | 11.8%, 12,884 cells, none outside | run 19, floorplan and scan check |
-| size | about 50,000 placed cells (estimate) | 75,527 placed cells and 61,457 logic cells (sign-off's counts) | run 19 sign-off, 10c98ea |
-| scan | eight chains within 10% | 8 chains of 1,357 to 1,358 flops; the shift simulation passes on each | run 19, floorplan and scan check, `make scan_shift` |
-| reset | no unknown output after reset | none | `make reset_x` in run 19, RTL of 6759698 |
-| formal | head places and two-cycle read paths proved | both proofs and covers pass | `make formal` in run 19 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 19 sign-off, RTL of 6759698 |
-| coverage | 90% of lines and branches | 100% lines, 99.76% branches (one exclusion) | run 19 sign-off, RTL of 6759698 |
+| setup, func | no negative slack | SS +7.3 ps (`gen_ch[6].u_channel/front` to `gen_ch[7].u_channel/slot_valid[0]`), TT +157.6, FF +206.6 | run 24 sign-off, 0f7f940 |
+| setup, shift | no negative slack | met at every corner (SS +842 ps) | run 24 sign-off, 0f7f940 |
+| hold, func and shift | no negative slack | SS +25.4 ps, TT +14.9, FF +8.1 (worst at FF into the scan input of `u_timer/count[47]`) | run 24 sign-off, 0f7f940 |
+| slew | 320 ps | none over at any corner, worst 293.4 ps at SS | run 24 sign-off, 0f7f940 |
+| capacitance | Liberty's limits | none over, worst 17.4 of 23.0 fF | run 24 sign-off, 0f7f940 |
+| clock-pin slew | 60 ps at TT | none over, worst 58.1 ps at `u_ring_node/gen_slice[6].value[6]` of 10,860 pins | run 24 sign-off, 0f7f940 |
+| port registers | within 30 ps of the mean clock arrival (the specification); sign-off's own limit 44.45 ps | SS 16.7 ps, TT 12.6, FF 11.2 (936 core-clock port registers); ring clock 8.1 ps at SS | run 24, `make clock_check` and sign-off |
+| insertion delay | 444 ps at most | latest register 354.6 ps at SS, 272.5 at TT, 227.7 at FF (mean 303.0, 236.7, 200.3); ring clock 203.8 at SS | run 24, `make clock_check` |
+| setup and hold on the global route's estimate | no negative slack, 50 ps setup margin | +24.4 ps setup, +9.6 ps hold at the end of the stage | run 24, 202eff3 |
+| structure, crossings, equivalence, placement, grid, routing, LVS, DRC, parasitics, corners, macros, sdc, constrained, exceptions, gate-level simulation | pass | pass; DRC ran the deck (258 rules) on 75 of the die's 374 windows, and 37,998 markers in 18 rules that stock blocks also break are not judged; LVS traced metal and vias to the cells' pins (the kit has no LVS deck) | run 24 sign-off, 0f7f940 |
+| power, IR drop | drop at most 3% | 42.55 mW at TT in the workload window, drop 2.43% on VDD and 1.79% on VSS | run 24 sign-off, 0f7f940 |
+| detailed routing | no violation | 0 after nine passes, 54 min in the router at 12 threads; the ECO's route of 130 changed nets and 240 beside them into the kept wiring: 0 after seven passes, 26 min (second attempt); 623,458 um | run 24 |
+| global routing | no overflow | 0 | run 24, 202eff3 |
+| outline | die at most 35,484 um2, height over width 1.32 to 1.345 | 163.458 x 217.080 um, 35,483.5 um2, 1.328; fixed in the floorplan | run 24 sign-off and floorplan check |
+| starting utilization | reported | 56.31% | run 18's floorplan (the floorplan stage is unchanged since) |
+| clock gating | every ungated register with a reason | 87.9% of 10,859 flops gated (at least 85%), every ungated group has a reason | run 24, `make clock_gating` |
+| hand-off views | pins and port timing match the routed database | pins 1,082 of 1,082 to the nm; Liberty within 4.4 ps of the flat timing at SS and 2.0 ps at FF; every port meets its budget in the top (worst 62.4 ps SS, 26.2 ps FF) | run 24, `make views_check` |
+| readout throughput | 2.0 cycles a sample at most | 2.0 | run 24 sign-off (bench), RTL of 6759698 |
+| feedback latency | 12 cycles at most | 12 | run 24 sign-off (bench), RTL of 6759698 |
+| SLVT share | 32% of cells at most | 23.5% (17,677 of 75,238 cells) | run 24, floorplan and scan check |
+| fenced frame region | 15% of the core at most, every cell inside | 11.8%, 12,790 cells, none outside | run 24, floorplan and scan check |
+| size | about 50,000 placed cells (estimate) | 61,457 logic cells (sign-off's count, buffers and ties aside); 75,246 cells in the final netlist | run 24 sign-off and `make scan_shift` |
+| scan | eight chains within 10% | 8 chains of 1,357 to 1,358 flops; the shift simulation passes on each | run 24, floorplan and scan check, `make scan_shift` |
+| reset | no unknown output after reset | none | `make reset_x` in run 24, RTL of 6759698 |
+| formal | head places and two-cycle read paths proved | both proofs and covers pass | `make formal` in run 24 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 24 sign-off, RTL of 6759698 |
+| coverage | 90% of lines and branches | 100% lines, 99.76% branches (one exclusion) | run 24 sign-off, RTL of 6759698 |
 
 ## What is closed and what is open
 
@@ -107,44 +82,35 @@ Closed:
   views, each stage a script that saves its database and runs again only when its inputs change.
   The register bus's two-cycle read paths carry a formal proof (`tb/formal`, read hold).
 - The fixed outline (`doc/spec.rst`, Size and outline), held by the floorplan check.
-- Setup, hold, slew and capacitance at every corner in run 19's sign-off. Run 18's misses (hold
-  at FF -6.7 ps, 10 and 19 slew pins at TT and FF) came from its ECO; the ECO now loads all three
-  corners, splits long RC-limited nets into groups of loads, lays again only clock nets with a
-  slow register pin, and repairs hold last with a margin (`runs/14_eco_order.rst`).
+- Sign-off: SIGNOFF PASS in run 24, with an empty pending list. Setup, hold, slew, capacitance
+  and the clock-pin slew are met at every corner; the port registers stand within 16.7 ps of the
+  mean at SS, inside the specification's 30 ps.
 - The own checks: scan shift, four-state reset, the two proofs, port-register skew and insertion
-  delay, floorplan and scan, clock gating and the view check. Each was seen to fail on a bad
-  input (their READMEs, `runs/05_clock_tree.rst`, `runs/11_views_check.rst`,
-  `runs/12_grt_repair.rst` and `runs/13_read_paths_release.rst`).
+  delay, floorplan and scan, clock gating and the view check, all passing in run 24. Each was
+  seen to fail on a bad input (their READMEs, `runs/05_clock_tree.rst`,
+  `runs/11_views_check.rst`, `runs/12_grt_repair.rst` and `runs/13_read_paths_release.rst`).
 
 Open:
 
-- Clock-pin slew at TT: run 19 has 2 pins over 60 ps (61.3 ps), on the leaf of the
-  phase-update unit's place 9 gate, whose buffer stood 15 to 24 um from its twelve registers
-  outside the frame region's fence. Moving that buffer on the routed database did not route (run
-  20, `runs/14_eco_order.rst`). The tree stage now puts such buffers in their loads' region
-  (commit 1c5cd14); on run 23's routed database, before its ECO, no frame-region pin is over the
-  limit, and the nine pins over it lie on two leaves that the ECO treats. No sign-off has read
-  the changed flow yet (`runs/15_tree_fences_repeat.rst`).
-- Port-register skew in the project's own clock check: run 19 reads +31.5 ps at SS against the
-  specification's 30 ps (sign-off's own limit of 44.45 ps passes), so `make signoff` fails on
-  `clock_check` for run 19. Run 23's routed database reads 16.6 ps before its ECO, with the
-  tree's late delay buffers taken out; not yet read after an ECO or by sign-off.
-- The flow does not rebuild run 19: a clean checkout of its flow (run 21) mirrored two cells
-  otherwise in the tree stage, and the global route's three rounds of repair turned that into
-  -31.3 ps instead of +21.1 ps. The tree and global-route stages repeat byte for byte from the
-  same inputs on this machine (at 3, 4 and 8 threads); run 18's tree is the one that differs, and
-  the cause is not found. The repair rounds amplify small differences, since the last round's
-  moves are not timed again before the stage ends. No `make signoff` of the whole flow from a
-  clean checkout has passed through sign-off since run 18.
+- Run 24 is two `make` calls at two commits whose stage inputs up to the route are the same,
+  not one call. Run 25, one `make signoff` from a clean checkout of ef8c2d1, was started to
+  show the same figures in one call; its result is in `runs/16_eco_route_processes.rst`.
+- Why the router finds no access point for `gen_ch[2].u_env/hold[8]/SE` on the routed database,
+  in runs 23 and 24 alike, is not known: no cell near it changes in the ECO. The ECO's route
+  survives it by a second attempt in a new process (about 7 minutes lost). The signal nets of
+  the cells beside the changed ones, which the ECO also lays again on the guess that a new
+  neighbour takes a pin's access points, did not prevent it.
+- Setup at SS has 7.3 ps of margin, and the ECO's threshold-voltage swaps make it (the routed
+  database read -13.3 ps before them). The ECO's setup repair on sign-off's SPEF crashed in
+  OpenROAD (`SizeUpMove`) with a placement estimate under it and runs only on request.
 - The global route's estimate and a fresh route of the same database differ by up to 93 ps
-  (run 16c), 12 ps (run 18) and 37 ps (run 21).
-- The ECO's setup repair on sign-off's SPEF crashed in OpenROAD (`SizeUpMove`) with a placement
-  estimate under it and runs only on request. Its route into the kept wiring still passes over
-  the whole die (about 25 minutes a pass at 12 threads) however few nets changed, and a DRT-1231
-  (a pin without an access point) starts it again from pin access, as in runs 20 and 23.
+  (run 16c), 12 ps (run 18), 37 ps (run 21) and 22 ps (run 23).
+- Run 18's clock-tree database differs from what the same inputs give since (two mirrored cells,
+  run 21); the cause is not found. Since then the stages repeat from the same inputs, and run
+  24's clean checkout gave run 23's readings at every stage that run 23 recorded.
 - The ECO's new buffers (long-net split, hold, slew) are timed without wires until the route, so
   its reading of them is optimistic; the margins (85% of the slew limit, 8 ps of hold) are what
-  covers that, and run 19 is the only run that measured them.
+  covers that.
 - The Liberty views carry no OCV derate (`doc/integration.rst`).
 - NUM_LANES is 4, so one instance reads out four of its eight qubits (`runs/01_first_synthesis.rst`).
 - The channels' `play_count` and the envelope channels' `output_left` are ungated counters a
@@ -152,8 +118,7 @@ Open:
   written, and the power a gate would save while a channel is idle was not measured.
 
 CI (`.ci/run` under `env -i` with an empty HOME, from a clean clone) passed 6 of 6 steps in
-16 minutes at commit 1c5cd14, beside a detailed route; the later commits change documents and
-records, which CI does not read.
+462 s at commit e76f057; the later commits change the pending list, documents and records.
 
 ## Running it
 
@@ -203,5 +168,6 @@ The flow runs at eight threads (`NUM_CORES`), and detailed routing and the ECO a
 - `doc/interface.rst`, what is seen at every port and register.
 - `doc/integration.rst`, notes for chip integration.
 - `doc/design_review.rst`, the review findings and the test or run that covers each.
+- `doc/release.rst`, what release 1.1 contains, its run, verdict and what was not checked.
 - `runs/`, the table of flow runs and a record of each run that decided something.
 - `tests/scan`, `tests/reset` and `tb/formal`, the project's own checks, each with a README.

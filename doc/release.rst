@@ -24,7 +24,7 @@ checkout of 1.0's flow no longer gives 1.0's figures (run 21, ``runs/15_tree_fen
 The released run
 ----------------
 
-Release 1.1 is the commit that adds this document. Its figures come from run 24
+Release 1.1 is the commit that brought this document to 1.1; the README names it. Its figures come from run 24
 (``runs/16_eco_route_processes.rst``): in one clean clone and a new, empty build folder, ``make
 route`` at commit 202eff3 and then ``make signoff SIGNOFF_FLAGS=--record`` at commit 0f7f940, at 8
 threads and 12 for the detailed route and the ECO. The stages up to the detailed route have the

@@ -30,7 +30,7 @@ not converged because its retry after a DRT-1231 (a pin without an access point)
 same OpenROAD session, whose router keeps the first call's state; each route attempt now runs in
 a process of its own, and run 24's second attempt converged in seven passes.
 
-Release 1.1 (`doc/release.rst`) is run 24. The earlier release 1.0 (commit 10eb026, run 18) is
+Release 1.1 (`doc/release.rst`) is commit 514ca97, with run 24's figures. The earlier release 1.0 (commit 10eb026, run 18) is
 not signed off and no longer rebuilds to its own figures (run 21).
 
 ## Targets and results

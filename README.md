@@ -118,7 +118,7 @@ Open:
   written, and the power a gate would save while a channel is idle was not measured.
 
 CI (`.ci/run` under `env -i` with an empty HOME, from a clean clone) passed 6 of 6 steps in
-462 s at commit e76f057; the later commits change the pending list, documents and records.
+499 s at commit 514ca97 (release 1.1); the later commits change documents and records only.
 
 ## Running it
 

@@ -24,13 +24,19 @@ checkout of 1.0's flow no longer gives 1.0's figures (run 21, ``runs/15_tree_fen
 The released run
 ----------------
 
-Release 1.1 is the commit that brought this document to 1.1; the README names it. Its figures come from run 24
+Release 1.1 is commit 514ca97, which brought this document to 1.1. Its figures come from run 24
 (``runs/16_eco_route_processes.rst``): in one clean clone and a new, empty build folder, ``make
 route`` at commit 202eff3 and then ``make signoff SIGNOFF_FLAGS=--record`` at commit 0f7f940, at 8
 threads and 12 for the detailed route and the ECO. The stages up to the detailed route have the
 same inputs at both commits, so the second call ran none of them again. The figures were
 committed in ef8c2d1. The commits between 0f7f940 and the release change documents and records
 only, none of which is an input of a flow stage.
+
+Run 25, one ``make signoff`` from a clean checkout of ef8c2d1 in a new build folder, rebuilt
+every stage to the same databases byte for byte, read SIGNOFF PASS with its record check
+comparing the figures with run 24's, and passed every own script. The release commit differs from
+ef8c2d1 in documents, records and the layout picture only; ``make signoff`` from a checkout of
+the release commit itself was not run.
 
 Sign-off verdict
 ----------------

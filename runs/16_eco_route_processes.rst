@@ -175,6 +175,24 @@ the run's figures with ``runs/signoff.csv`` as committed in ef8c2d1 and passed 2
 Run 25: one ``make signoff`` from a clean checkout
 --------------------------------------------------
 
-Run 25 is ``make signoff`` (without ``--record``, so that the record check compares its
-figures with run 24's) from a clean checkout of ef8c2d1 in a new build folder, started after run
-24's sign-off. It had not finished at this commit.
+Run 25 is one ``make signoff`` (without ``--record``, so that the record check compares its
+figures with run 24's) from a clean checkout of ef8c2d1 in a new build folder, at the default
+thread counts, under ``env -i`` with an empty HOME. ef8c2d1 holds 0f7f940's flow and run 24's
+``runs/signoff.csv``.
+
+- Every stage ran. The databases of synthesis, placement, the clock tree, the global route, the
+  detailed route, the ECO and the finish stage have the same MD5 as run 24's (the final
+  database ``79fa83069245...``). The ECO's route again stopped on DRT-1231 at ``hold[8]/SE`` in
+  its first attempt and converged in the second with the same counts (2,614, 197, 89, 6, 3, 3,
+  0).
+- ``SIGNOFF PASS pseq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``;
+  its record check compared the figures with run 24's and passed 21 of 21 items.
+- Every own script passed (``make signoff: every step passed``), with run 24's readings: scan
+  shift on all eight chains, the reset simulation, both proofs and covers, the port registers
+  within 16.7, 12.6 and 11.2 ps of the mean, the view check (1,082 pins to the nm, Liberty within
+  4.4 and 2.0 ps), the floorplan and scan check and the clock-gating check.
+- It took 3 h 01 min (10,870 s) in all; the router ran about 25% slower than in run 24 on the same machine.
+
+Release 1.1 (commit 514ca97) differs from ef8c2d1 in documents, records and the layout picture
+only: no flow stage reads them, and ``runs/signoff.csv``, which the record check reads, is the
+same file. A ``make signoff`` from a checkout of 514ca97 itself was not run.

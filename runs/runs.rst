@@ -352,3 +352,14 @@ and the global router's overflow from run 6 on. Hold is the worst hold slack of 
      - 61,457 logic cells in sign-off's count; 75,246 in the final netlist
      - 11,235.4 cells in sign-off's count
      - Run 24
+   * - 25
+     - 6759698, 4 lanes, flow of commit e76f057, clean checkout of ef8c2d1
+     - one ``make signoff`` (no ``--record``; the record check compares with run 24): every stage to GDS and the views, sign-off and the own scripts, 3 h 01 min; every database the same as run 24's, byte for byte; SIGNOFF PASS
+     - +7.3 at SS in sign-off
+     - 0 in sign-off
+     - +8.1 at FF in sign-off
+     - 0
+     - as run 24: 0 after nine passes of the detailed route; the ECO's route 0 after seven passes in its second attempt
+     - as run 24
+     - as run 24
+     - Run 24

@@ -24,6 +24,11 @@ SIGNOFF_FLAGS=--record` at commit 0f7f940. The commits between them change only 
 scripts and rule, the README and the pending list, so `make` found the hashes of the stages up to
 the detailed route unchanged and ran none of them again; the ECO and every later stage ran at
 0f7f940. The figures below are run 24's, and `runs/signoff.csv` holds them (commit ef8c2d1).
+Run 25, one `make signoff` from a clean checkout of ef8c2d1 in a new build folder (3 h 01 min),
+gave the same databases byte for byte from synthesis to the final one, SIGNOFF PASS (29 passed,
+its record check comparing the figures with run 24's), and every own script passed. The release
+commit 514ca97 differs from ef8c2d1 in documents, records and the picture only; a run from a
+checkout of 514ca97 itself was not made.
 
 The run repeated run 23's readings from synthesis to the ECO's repairs. Run 23's ECO route had
 not converged because its retry after a DRT-1231 (a pin without an access point) ran in the
@@ -92,9 +97,6 @@ Closed:
 
 Open:
 
-- Run 24 is two `make` calls at two commits whose stage inputs up to the route are the same,
-  not one call. Run 25, one `make signoff` from a clean checkout of ef8c2d1, was started to
-  show the same figures in one call; its result is in `runs/16_eco_route_processes.rst`.
 - Why the router finds no access point for `gen_ch[2].u_env/hold[8]/SE` on the routed database,
   in runs 23 and 24 alike, is not known: no cell near it changes in the ECO. The ECO's route
   survives it by a second attempt in a new process (about 7 minutes lost). The signal nets of

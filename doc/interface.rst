@@ -563,9 +563,31 @@ Arithmetic
 For each sample of a window the lane adds sI x wI - sQ x wQ to a signed 40-bit accumulator. The
 products are exact, and the accumulator starts at 0 for each window. With at most 256 samples of
 at most 2^27 in magnitude the sum cannot overflow, and it is the exact real part of the sum of
-sample times weight. At the window end the lane latches the sum and sets its result to 1 when
-sum > threshold (signed 40-bit compare), and to 0 otherwise. The result is a level that holds
-until the lane's next window ends.
+sample times weight. At the window end the lane latches the sum and sets its result from a signed
+40-bit compare of the sum with the threshold. The result is a level that holds until the lane's
+next window ends. The compare depends on the build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - build
+     - result is 1 when
+     - result is 0 when
+   * - release 1.1 (frozen)
+     - sum > threshold
+     - sum <= threshold
+   * - release 1.2 (ECO 1)
+     - sum >= threshold
+     - sum < threshold
+
+Release 1.2 reads a sum equal to the threshold as 1, so that a threshold *t* gives 1 for every sum
+at or above *t*. Every signed 40-bit threshold is then usable: the most negative one (-2^39) gives 1
+for every sum, and the most positive one (2^39 - 1) gives 0 for every sum that a window can reach.
+Under release 1.1 a sum equal to the threshold reads 0, and no threshold gives 1 for every sum.
+Nothing else differs between the builds: the result still shows in cycle *c* + 6 (see Result
+timing) on ``LANE_SUM`` bit 40 and ``nbr_result_out``, and the sum, fresh flag, missed strobe and
+latencies are the same.
 
 Windows
 ~~~~~~~

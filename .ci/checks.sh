@@ -24,6 +24,12 @@ signoff run signoff/pseq.toml --only lock,design,bench,mutants,coverage -j 6 --o
     > build/ci_function.log 2>&1 &
 function_pid=$!
 
+# Start the ECO's RTL checks on its patched copy
+step "ECO patched sources" make eco1_src
+signoff run signoff/pseq-eco1.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_eco1_function \
+    > build/ci_eco1_function.log 2>&1 &
+eco_function_pid=$!
+
 # Take the design through placement
 # The flow runs on to legal placement, so that the keep-outs and the fence
 # are judged on legal sites.
@@ -41,6 +47,13 @@ wait_function() {
     return $status
 }
 step "signoff lock, design, bench, mutants, coverage" wait_function
+wait_eco_function() {
+    wait "$eco_function_pid"
+    local status=$?
+    cat build/ci_eco1_function.log
+    return $status
+}
+step "ECO signoff lock, design, bench, mutants" wait_eco_function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

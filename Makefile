@@ -285,11 +285,13 @@ clock_check:
 # Rebuilds what changed up to the views of release 1.1 and of ECO 1, runs
 # the sign-off command on each, then the project's own scripts on each final
 # database. Every step runs, and the target fails if any of them failed.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# SIGNOFF_FLAGS=--record renews release 1.1's rows of runs/signoff.csv after
+# a change that moves its main figures, and ECO_SIGNOFF_FLAGS=--record the
+# ECO's rows.
 # The proofs read only RTL files that the ECO's patches leave as they are,
 # which the ECO's step checks, so they run once.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?=
 PROOF_RTL = $(sort $(shell grep -h '^rtl/' tb/formal/*.sby))
 signoff: views eco1_views
 	@failed=""; \
@@ -306,7 +308,7 @@ signoff: views eco1_views
 	$(MAKE) --no-print-directory check PLACED=finish CHECKED=$(BUILD)/final/pseq.odb || failed="$$failed check"; \
 	$(MAKE) --no-print-directory clock_gating || failed="$$failed clock_gating"; \
 	echo "== ECO 1"; \
-	signoff run signoff/pseq-eco1.toml -j $(NUM_CORES) -D build=$(BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_FLAGS) \
+	signoff run signoff/pseq-eco1.toml -j $(NUM_CORES) -D build=$(BUILD) -D eco=$(ECO_BUILD) $(ECO_SIGNOFF_FLAGS) \
 	  --out build/signoff/pseq-eco1 || failed="$$failed eco1:signoff"; \
 	$(MAKE) --no-print-directory scan_shift SCAN_ODB=$(ECO_BUILD)/final/pseq.odb SCAN_BUILD=$(ECO_BUILD)/scan_shift \
 	  || failed="$$failed eco1:scan_shift"; \

@@ -218,3 +218,126 @@ lanes left out would take about 2,800 um2 of core (four lanes of about 390 um2 o
 221.67 um) was 2,628 um2 larger than the 4-lane core of run 2, which is 7.7% of the latter,
 although the RTL of run 2 also carried the first timing fixes. Because the requirements accept
 4 to 8 lanes, the four lanes are kept.
+
+Review of ECO 1: result at or above the threshold
+-------------------------------------------------
+
+ECO 1 sets a lane's result when its sum is at or above the threshold and is meant to change
+nothing else. It was reviewed from the requirements, "PSEQ interface", "PSEQ specification" and
+the RTL, model and testbench patches, read beside the frozen files they touch. The cases were
+worked by hand with a short calculation, and nothing was simulated. A window sums to at most
+256 x 134,215,680 = 34,359,214,080 in magnitude, so no sum reaches -2^39 or 2^39 - 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 33 8 30 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - For every reachable sum, release 1.1 with threshold t - 1 gives the result of 1.2 with t,
+       and 1.1 with -2^39 already gives 1 for every window. Only a sum equal to its threshold
+       differs, although section Arithmetic says that under 1.1 no threshold gives 1 for every sum.
+     - low
+     - Section Arithmetic and the new RTL and model comments say that only an equal sum differs,
+       and that writing t - 1 gives the 1.2 result on a 1.1 part.
+     - open
+   * - E2
+     - ``ID`` reads 0x4_5053_4551 in both builds, so software cannot tell which rule its equal
+       sums get.
+     - low
+     - "PSEQ integration notes" name the release of each hand-off and give the t - 1 rule.
+     - open
+   * - E3
+     - After a core reset ``LANE_SUM`` reads sum 0 and result 0 with the threshold at 0, which the
+       new rule compares as 1. Under 1.1 the reset values agreed with the rule.
+     - low
+     - Section Arithmetic states that the result reads 0 from a core reset until the first window
+       ends, and that the fresh flag tells the two apart.
+     - testbench run ``threshold``, rounds 0 and 1 (0 in cycle c + 5, 1 in c + 6)
+   * - E4
+     - The run ``model_vectors`` replays ``tests/cases/model_vectors.hex`` of release 1.1, which
+       the patches neither change nor regenerate. With an equal sum in it the run fails, and
+       without one the patched model is never compared with the RTL.
+     - medium
+     - The ECO regenerates the vectors from the patched model, with an equal sum among them.
+     - open
+   * - E5
+     - A compare that ignores bit 39 of both operands passes all 48 lane cases of the run. Equal
+       and one-below pairs share a sign, and the low bits of -2^39 and 2^39 - 1 are all 0 and all 1.
+     - low
+     - Add threshold 0 with sum -1 and threshold -1 with sum 0. On lane 0 the sample
+       (sI, sQ) = (1, -1) followed by zeros sums to -1.
+     - open
+   * - E6
+     - ``LANE_SUM`` is read long after each window, so bit 40 is checked for its value but not for
+       its change in cycle c + 6, as ``nbr_result_out`` is.
+     - low
+     - One read in an equal row is issued across cycle c + 6 and checked against the testbench's
+       model at the cycle of the read.
+     - open
+   * - E7
+     - The run ``threshold`` is missing from the runs in "PSEQ specification", section
+       Verification, and the patches do not add it to the ECO's sign-off. Its 12 equal cases are
+       the only ones that fail on the old rule.
+     - medium
+     - The run is added to that table and to the ECO's sign-off configuration.
+     - open
+
+These cases were found correct. The compare stays signed, and only its operator changes, so the
+sum, fresh flag, missed strobe and cycle c + 6 are unchanged. The run checks equal and one-below
+sums of both signs, and both ends of the range against the largest and most negative sums of
+lanes 0, 1, 4 and 5, which an unsigned compare fails. Pairs due in c + 7 on lanes 1 and 4 and on
+the looped-back bits of lanes 0 and 5 are checked in every cycle by the testbench's model, which
+the patch moves to the new rule in both places. Lanes that are not built have no ``ro_lane``. The
+model's self-test windows (11 against 10, 8 and -8 against 0, 6 against 5) give the same results
+under both rules. A >= compare is the > compare with a carry in of 1, so depth and area stay within
+a gate per lane, but the netlist edit was not read. A threshold write during an open window keeps
+its free order, and the run ``threshold`` writes none.
+
+The findings were then taken up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 61 30
+
+   * - finding
+     - action
+     - covered by
+   * - E1
+     - "PSEQ interface", section Arithmetic, now says that the builds differ only for a sum equal
+       to its threshold and that *t* - 1 gives release 1.2's results on release 1.1. The RTL and
+       model comments of the patches say only that an equal sum reads 1.
+     - the specification
+   * - E2
+     - Section Arithmetic states that ``ID`` is the same in both builds and that "PSEQ releases"
+       names the release of each hand-off. ``ID`` is not changed, since the change asks for the
+       rule alone.
+     - the specification; no test
+   * - E3
+     - Section Arithmetic states that the result reads 0 after a core reset until the lane's first
+       window ends.
+     - testbench run ``threshold``, rounds 0 and 1
+   * - E4
+     - Not fixed. ``eco/make_src.sh`` regenerates the vectors from the patched model and fails if
+       they differ from the committed ones, which they do not, so ``model_vectors`` holds no equal
+       sum. The patched model's rule rests on its self-checks and the RTL's on the run
+       ``threshold``. An equal sum in the replay needs a changed vector generator and a bench that
+       reads the copy's vectors.
+     - open
+   * - E5
+     - Rows 8 to 11 and rounds 4 and 5 of the run ``threshold`` add threshold 0 with sums -1 and 0,
+       and threshold -1 with sums 0 and -2, on every built lane. A compare without bit 39 now
+       fails the run in rows 8 to 11 and rounds 4 and 5.
+     - testbench run ``threshold``
+   * - E6
+     - Not fixed. The cycle of the change is checked at ``nbr_result_out`` only.
+     - open
+   * - E7
+     - The run ``threshold`` is in the run table of "PSEQ specification", section Verification.
+       ``eco/make_src.sh`` adds it to the patched copy's ``design.json``, which the ECO's sign-off
+       configuration reads.
+     - ECO sign-off, bench check

@@ -581,13 +581,17 @@ next window ends. The compare depends on the build:
      - sum >= threshold
      - sum < threshold
 
-Release 1.2 reads a sum equal to the threshold as 1, so that a threshold *t* gives 1 for every sum
-at or above *t*. Every signed 40-bit threshold is then usable: the most negative one (-2^39) gives 1
-for every sum, and the most positive one (2^39 - 1) gives 0 for every sum that a window can reach.
-Under release 1.1 a sum equal to the threshold reads 0, and no threshold gives 1 for every sum.
-Nothing else differs between the builds: the result still shows in cycle *c* + 6 (see Result
-timing) on ``LANE_SUM`` bit 40 and ``nbr_result_out``, and the sum, fresh flag, missed strobe and
-latencies are the same.
+Release 1.2 follows the usual convention: a threshold *t* gives 1 for every sum at or above *t*,
+and a sum equal to the threshold reads 1. The two builds differ only for such a sum. With release
+1.1 you get the same results by writing *t* - 1, which exists for every threshold but the most
+negative one (-2^39). No window reaches that sum, since a sum is at most 34,359,214,080
+(256 x 134,215,680) in magnitude, so with release 1.2 the most negative threshold gives 1 and the
+most positive one (2^39 - 1) gives 0 for every window. Nothing else differs between the builds:
+the result still shows in cycle *c* + 6 (see Result timing) on ``LANE_SUM`` bit 40 and
+``nbr_result_out``, and the sum, fresh flag, missed strobe and latencies are the same. After a
+core reset the result reads 0 until the lane's first window ends, although a threshold and a sum
+of 0 would compare as 1 in release 1.2. ``ID`` reads the same in both builds, so software cannot
+tell them apart from the block: the release of each hand-off is named in "PSEQ releases".
 
 Windows
 ~~~~~~~

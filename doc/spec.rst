@@ -468,6 +468,11 @@ RTL. Its runs are:
    * - ``acquire``
      - Acquires for a busy feedline, acquires due together on one feedline, and the acquire
        masks, threshold writes and ``CH_SELECT`` writes that name lanes that are not built
+   * - ``threshold``
+     - ECO 1 only (the bench of its patched copy, see "PSEQ ECO 1"). Sums equal to the threshold
+       and one below it, the most negative and the most positive thresholds and sums on both
+       sides of zero, on every built lane in traffic and in the first windows after core
+       resets, at ``nbr_result_out`` in cycles *c* + 5 and *c* + 6 and in ``LANE_SUM``
 
 The ``workload`` run prints these two figures.
 

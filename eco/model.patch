@@ -5,7 +5,7 @@
  
  def threshold_result(total, threshold):
 -    return 1 if signed(total, SUM_BITS) > signed(threshold, SUM_BITS) else 0
-+    # 1 at or above the threshold, so that every signed 40-bit threshold is a level
++    # 1 at or above the threshold
 +    return 1 if signed(total, SUM_BITS) >= signed(threshold, SUM_BITS) else 0
  
  

@@ -72,7 +72,7 @@
      $display("ERROR watchdog: run %s did not finish in 300 us at cycle %0d", test_name, now);
 --- a/tb/pseq_tb_tests.svh
 +++ b/tb/pseq_tb_tests.svh
-@@ -2384,3 +2384,364 @@
+@@ -2384,3 +2384,440 @@
      expect_equal(vectors[index][255:248], KIND_END, "end record of the vectors");
      check_all_status("model_vectors end");
    endtask
@@ -84,15 +84,21 @@
 +  localparam int CASE_LOWEST = 2;
 +  localparam int CASE_HIGHEST = 3;
 +  localparam int CASE_RESET_VALUE = 4;
++  localparam int CASE_ZERO_BELOW = 5;
++  localparam int CASE_ZERO_EQUAL = 6;
++  localparam int CASE_MINUS_ONE_ABOVE = 7;
++  localparam int CASE_MINUS_ONE_BELOW = 8;
 +  localparam logic [39:0] THRESHOLD_LOWEST = 40'h80_0000_0000;
 +  localparam logic [39:0] THRESHOLD_HIGHEST = 40'h7F_FFFF_FFFF;
 +  localparam int THRESHOLD_GAP = 1300;
-+  localparam int THRESHOLD_ROWS = 8;
++  localparam int THRESHOLD_ROWS = 12;
 +
 +  // Rows in traffic, one case for each of lanes 0, 1, 4 and 5. From the second row on, every
 +  // lane's result changes at each row. ROW_HIGH asks for a positive sum in an equal or one-below
-+  // case, and for the lane's largest sum, not its most negative, at an end of the threshold range
-+  localparam int ROW_SAMPLES [THRESHOLD_ROWS] = '{64, 64, 256, 256, 256, 256, 64, 64};
++  // case, and for the lane's largest sum, not its most negative, at an end of the threshold range.
++  // The last four rows put sum and threshold on either side of zero, where an equal or one-below
++  // pair would share the sign bit. Their sums are fixed, so ROW_HIGH is 0 there
++  localparam int ROW_SAMPLES [THRESHOLD_ROWS] = '{64, 64, 256, 256, 256, 256, 64, 64, 256, 64, 64, 256};
 +  localparam int ROW_CASE [THRESHOLD_ROWS][4] = '{
 +    '{CASE_EQUAL, CASE_BELOW, CASE_EQUAL, CASE_BELOW},
 +    '{CASE_BELOW, CASE_EQUAL, CASE_BELOW, CASE_EQUAL},
@@ -101,7 +107,11 @@
 +    '{CASE_LOWEST, CASE_HIGHEST, CASE_LOWEST, CASE_HIGHEST},
 +    '{CASE_HIGHEST, CASE_LOWEST, CASE_HIGHEST, CASE_LOWEST},
 +    '{CASE_EQUAL, CASE_BELOW, CASE_EQUAL, CASE_BELOW},
-+    '{CASE_BELOW, CASE_EQUAL, CASE_BELOW, CASE_EQUAL}};
++    '{CASE_BELOW, CASE_EQUAL, CASE_BELOW, CASE_EQUAL},
++    '{CASE_MINUS_ONE_ABOVE, CASE_ZERO_BELOW, CASE_ZERO_EQUAL, CASE_MINUS_ONE_BELOW},
++    '{CASE_ZERO_BELOW, CASE_MINUS_ONE_ABOVE, CASE_MINUS_ONE_BELOW, CASE_ZERO_EQUAL},
++    '{CASE_ZERO_EQUAL, CASE_MINUS_ONE_BELOW, CASE_MINUS_ONE_ABOVE, CASE_ZERO_BELOW},
++    '{CASE_MINUS_ONE_BELOW, CASE_ZERO_EQUAL, CASE_ZERO_BELOW, CASE_MINUS_ONE_ABOVE}};
 +  localparam bit ROW_HIGH [THRESHOLD_ROWS][4] = '{
 +    '{1'b0, 1'b1, 1'b1, 1'b0},
 +    '{1'b1, 1'b0, 1'b0, 1'b1},
@@ -110,7 +120,17 @@
 +    '{1'b1, 1'b0, 1'b0, 1'b1},
 +    '{1'b0, 1'b1, 1'b1, 1'b0},
 +    '{1'b1, 1'b0, 1'b0, 1'b1},
-+    '{1'b0, 1'b1, 1'b1, 1'b0}};
++    '{1'b0, 1'b1, 1'b1, 1'b0},
++    '{1'b0, 1'b0, 1'b0, 1'b0},
++    '{1'b0, 1'b0, 1'b0, 1'b0},
++    '{1'b0, 1'b0, 1'b0, 1'b0},
++    '{1'b0, 1'b0, 1'b0, 1'b0}};
++
++  // Cases of the first windows after the last two core resets. Each lane gets one case in
++  // which the sum and the threshold differ in sign
++  localparam int ROUND_ACROSS_CASE [2][4] = '{
++    '{CASE_MINUS_ONE_ABOVE, CASE_ZERO_EQUAL, CASE_ZERO_BELOW, CASE_MINUS_ONE_BELOW},
++    '{CASE_MINUS_ONE_BELOW, CASE_ZERO_BELOW, CASE_ZERO_EQUAL, CASE_MINUS_ONE_ABOVE}};
 +
 +  logic [39:0] case_threshold [8];
 +  logic [39:0] case_sum [8];
@@ -148,6 +168,19 @@
 +    return {value_q, value_i};
 +  endfunction
 +
++  // Raising sI by 1 and lowering sQ by 1 lowers the term by exactly 1 for both weight words
++  function automatic logic [23:0] lowered_sample(logic [23:0] sample);
++    logic [11:0] value_i;
++    logic [11:0] value_q;
++    value_i = sample[11:0] + 12'd1;
++    value_q = sample[23:12] - 12'd1;
++    return {value_q, value_i};
++  endfunction
++
++  function automatic bit across_zero(int kind);
++    return kind == CASE_ZERO_BELOW || kind == CASE_ZERO_EQUAL || kind == CASE_MINUS_ONE_ABOVE || kind == CASE_MINUS_ONE_BELOW;
++  endfunction
++
 +  // Corner sample with the largest or the most negative term for the lane's weights
 +  function automatic logic [23:0] corner_sample(int lane, bit largest);
 +    logic [23:0] corners [4];
@@ -176,7 +209,7 @@
 +    for (int i = 0; i < count; i++) begin
 +      if (kind == CASE_LOWEST || kind == CASE_HIGHEST) begin
 +        samples[i] = corner_sample(lane, high);
-+      end else if (kind == CASE_RESET_VALUE && i % 2 == 1) begin
++      end else if ((kind == CASE_RESET_VALUE || across_zero(kind)) && i % 2 == 1) begin
 +        samples[i] = negated_sample(samples[i - 1]);
 +      end else begin
 +        samples[i] = random_sample();
@@ -190,6 +223,21 @@
 +        samples[i] = negated_sample(samples[i]);
 +      end
 +      total = -total;
++    end
++
++    // Lower a sum of cancelling pairs to -1 or -2, by one in each of one or two pairs.
++    // The lowered sample is the one whose sI is below 2047, so that sI + 1 stays in range
++    if (kind == CASE_ZERO_BELOW || kind == CASE_MINUS_ONE_BELOW) begin
++      int pair;
++      pair = plan_random(count / 2);
++      for (int step = 0; step < ((kind == CASE_ZERO_BELOW) ? 1 : 2); step++) begin
++        int i;
++        i = (samples[2 * pair + 1][11:0] == 12'h7FF) ? 2 * pair : 2 * pair + 1;
++        total = total - sample_term(samples[i], threshold_weight(lane));
++        samples[i] = lowered_sample(samples[i]);
++        total = total + sample_term(samples[i], threshold_weight(lane));
++        pair = (pair + 1) % (count / 2);
++      end
 +    end
 +
 +    first = first_sample(accept, 4 * (lane / 4));
@@ -219,12 +267,37 @@
 +        case_result[lane] = 1'b0;
 +        case_what[lane] = high ? "most positive threshold, largest sum" : "most positive threshold, most negative sum";
 +      end
++      CASE_ZERO_BELOW: begin
++        case_sum[lane] = -40'sd1;
++        case_threshold[lane] = '0;
++        case_result[lane] = 1'b0;
++        case_what[lane] = "threshold 0, sum -1";
++      end
++      CASE_ZERO_EQUAL: begin
++        case_sum[lane] = '0;
++        case_threshold[lane] = '0;
++        case_result[lane] = 1'b1;
++        case_what[lane] = "threshold 0, sum 0";
++      end
++      CASE_MINUS_ONE_ABOVE: begin
++        case_sum[lane] = '0;
++        case_threshold[lane] = -40'sd1;
++        case_result[lane] = 1'b1;
++        case_what[lane] = "threshold -1, sum 0";
++      end
++      CASE_MINUS_ONE_BELOW: begin
++        case_sum[lane] = -40'sd2;
++        case_threshold[lane] = -40'sd1;
++        case_result[lane] = 1'b0;
++        case_what[lane] = "threshold -1, sum -2";
++      end
 +      default: begin
 +        case_threshold[lane] = '0;
 +        case_result[lane] = 1'b1;
 +        case_what[lane] = "threshold at its reset value, sum 0";
 +      end
 +    endcase
++    expect_true(total == case_sum[lane], $sformatf("bench plan: lane %0d, %s, samples add up to the sum", lane, case_what[lane]));
 +  endfunction
 +
 +  function automatic longint row_end(longint accept [2], int count [2]);
@@ -373,10 +446,10 @@
 +      threshold_row($sformatf("row %0d", r), accept[r], count, kind, high);
 +    end
 +
-+    // Core resets in traffic, each followed by its first windows. Equal and one-below cases go
-+    // on one feedline, and the two ends of the threshold range on the other, each with the
-+    // lane's sum nearest to it
-+    for (int round = 0; round < 4; round++) begin
++    // Core resets in traffic, each followed by its first windows. In the first four rounds, equal
++    // and one-below cases go on one feedline, and the two ends of the threshold range on the
++    // other, each with the lane's sum nearest to it. The last two take the cases across zero
++    for (int round = 0; round < 6; round++) begin
 +      longint high_edge;
 +      longint start [2];
 +      int kind [4];
@@ -412,7 +485,10 @@
 +      for (int j = 0; j < 4; j++) begin
 +        int lane;
 +        lane = threshold_lane(j);
-+        if (lane / 4 == exact) begin
++        if (round >= 4) begin
++          kind[j] = ROUND_ACROSS_CASE[round - 4][j];
++          high[j] = 1'b0;
++        end else if (lane / 4 == exact) begin
 +          kind[j] = (lane % 4 != swap) ? CASE_BELOW : (round < 2) ? CASE_RESET_VALUE : CASE_EQUAL;
 +          high[j] = round < 2;
 +        end else begin

@@ -14,6 +14,16 @@ within 16.7 ps of the mean clock arrival at SS. Timing and power that rest on th
 models, which have a typical view only, are estimates. The figures below that name run 12 were
 not measured again on run 24.
 
+Release 1.2 (ECO 1, "PSEQ ECO 1") has the same outline, pins, pin order, clock tree and cell
+placement as release 1.1, which the frozen check of its sign-off confirms. Only the lanes'
+compare logic differs: 604 cells beside the lanes replace 412. Its views are in
+``build/pseq-eco1/views`` and come from run E2. The figures below hold for both releases except
+these, which are release 1.2's: setup +7.3 ps at SS, hold +3.7 ps at FF, port registers within
+16.6 ps of the mean at SS, power 42.59 mW, drop 2.44% on VDD and 1.79% on VSS. Its view check
+read 1,082 of 1,082 pins, the Liberty within 4.4 ps of the flat timing at SS and at FF, and a worst
+port slack in the top of 63.3 ps at SS and 27.9 ps at FF (hold of ``ring_in_data[14]``). Both
+releases read the same ``ID``, so keep track of which release each instance's views come from.
+
 Build of this release
 ---------------------
 

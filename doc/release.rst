@@ -1,8 +1,40 @@
-PSEQ release 1.1
-================
+PSEQ releases
+=============
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1: a lane's result is 1 when its sum is at or above its
+threshold ("PSEQ interface", section Arithmetic, gives the rule of each build, and "PSEQ ECO 1"
+the change). It is built by ``make`` from release 1.1's routed database with the patches in
+``eco/``, into ``build/pseq-eco1``, and its views are ``build/pseq-eco1/views`` (LEF, Liberty at
+SS and FF, netlists, SPEF and SDC, as for release 1.1). Release 1.1 stays buildable as the frozen
+design.
+
+Release 1.2's figures come from run E2 (``runs/18_eco1.rst``): ``make signoff
+ECO_SIGNOFF_FLAGS=--record`` at commit 66c8248, in a build folder whose release 1.1 stages were run
+24's and whose input hashes ``make`` found unchanged. It built every ECO stage and read SIGNOFF PASS
+for both builds: 29 checks passed for release 1.1 (its record check against run 24's figures) and
+29 for the ECO (record not applicable, since the run wrote its rows). Every own script passed on
+both final databases. The ECO's figures were committed with this document.
+
+ECO 1's sign-off adds to release 1.1's: the frozen check (ports, pins, pin order, outline, clock
+tree and placement unchanged but for the 412 listed removals) and its goals (604 cells added,
+412 removed, 1,728 nets rerouted). Setup is +7.3 ps at SS, +153.4 at TT and +203.9 at FF, and hold
++25.4 ps at SS, +14.4 at TT and +3.7 at FF. Power on the workload is 42.59 mW at TT, and the static
+drop 2.44% on VDD and 1.79% on VSS. The view check passed on the ECO's views (1,082 of 1,082 pins;
+the Liberty within 4.4 ps of the flat timing at SS and at FF).
+
+What stays open for release 1.2 is listed in "PSEQ ECO 1", section What is not done, and in the
+README. A single ``make signoff`` from a clean checkout that builds both releases was not run:
+run E2 took release 1.1's stages from run 24's build folder, and runs 24 and 25 had built those
+from a clean checkout.
+
+Release 1.1
+-----------
 
 Contents
---------
+~~~~~~~~
 
 Release 1.1 is the repository at the commit that this document names below. It holds:
 
@@ -22,7 +54,7 @@ Release 1.1 replaces release 1.0 (commit 10eb026), which was run 18 and not sign
 checkout of 1.0's flow no longer gives 1.0's figures (run 21, ``runs/15_tree_fences_repeat.rst``).
 
 The released run
-----------------
+~~~~~~~~~~~~~~~~
 
 Release 1.1 is commit 514ca97, which brought this document to 1.1. Its figures come from run 24
 (``runs/16_eco_route_processes.rst``): in one clean clone and a new, empty build folder, ``make
@@ -39,7 +71,7 @@ ef8c2d1 in documents, records and the layout picture only; ``make signoff`` from
 the release commit itself was not run.
 
 Sign-off verdict
-----------------
+~~~~~~~~~~~~~~~~
 
 SIGNOFF PASS: 28 checks passed; frozen, antenna, rebuilt, levels, faults and record were not
 applicable (record because the run wrote the figures). The pending list is empty. Setup is met
@@ -54,7 +86,7 @@ nothing open, read SIGNOFF PASS too: 29 checks passed, among them record, which 
 figures with ``runs/signoff.csv``.
 
 Open misses
------------
+~~~~~~~~~~~
 
 None against the requirements' targets. What stays open is listed in the README: the cause of a
 DRT-1231 that the ECO's route survives by a second attempt, the thin setup margin at SS (7.3 ps),
@@ -62,7 +94,7 @@ the spread between the global route's estimate and a fresh route, and the clock-
 run 18, which the same inputs no longer give.
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - DRC ran on 75 of the die's 374 windows, as the sign-off command draws them; 37,998 markers in
   18 rules that stock blocks also break are not judged.

@@ -363,3 +363,36 @@ and the global router's overflow from run 6 on. Hold is the worst hold slack of 
      - as run 24
      - as run 24
      - Run 24
+   * - E1
+     - release 1.1 with ``eco/rtl.patch`` (ECO 1), scripts of 8465d3f
+     - ECO 1 by hand on run 24's routed database: cones copied (604 cells added, 412 removed), route into the kept wiring, fill and GDS; sign-off FAIL on record alone (no ECO rows yet), 29 passed
+     - +7.3 at SS in sign-off
+     - 0 in sign-off
+     - +3.7 at FF in sign-off
+     - 0
+     - DRT-1231 in the first attempt; 0 after five passes in the second (1,582 after the first), 66 min with two other flows on the machine
+     - 61,573 logic cells in sign-off's count
+     - 11,242.9 cells in sign-off's count
+     - Runs E1 and E2
+   * - 26
+     - 6759698, 4 lanes, clean clone of 8465d3f
+     - release 1.1 from synthesis, stopped in the detailed route to free the cores for run E2; no result
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Runs E1 and E2
+   * - E2
+     - as E1, scripts of 66c8248
+     - ``make signoff ECO_SIGNOFF_FLAGS=--record``: every ECO stage to the views, both sign-offs and the own scripts on both final databases, 2 h 31 min; databases the same as run E1's byte for byte; SIGNOFF PASS for release 1.1 and for ECO 1
+     - +7.3 at SS in sign-off
+     - 0 in sign-off
+     - +3.7 at FF in sign-off
+     - 0
+     - as run E1: DRT-1231 in the first attempt; 0 after five passes in the second
+     - 61,573 logic cells in sign-off's count
+     - 11,242.9 cells in sign-off's count
+     - Runs E1 and E2

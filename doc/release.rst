@@ -11,7 +11,7 @@ the change). It is built by ``make`` from release 1.1's routed database with the
 SS and FF, netlists, SPEF and SDC, as for release 1.1). Release 1.1 stays buildable as the frozen
 design.
 
-Release 1.2's figures come from run E2 (``runs/18_eco1.rst``): ``make signoff
+Release 1.2 is commit d63a214, which brought this document to 1.2. Its figures come from run E2 (``runs/18_eco1.rst``): ``make signoff
 ECO_SIGNOFF_FLAGS=--record`` at commit 66c8248, in a build folder whose release 1.1 stages were run
 24's and whose input hashes ``make`` found unchanged. It built every ECO stage and read SIGNOFF PASS
 for both builds: 29 checks passed for release 1.1 (its record check against run 24's figures) and

@@ -217,9 +217,12 @@ the ring serves the others.
 While the ring node is in reset, ``ring_out_valid`` is 0 and the node ignores ``ring_in_valid``.
 Every packet that passes through it is lost, and no response is sent, so a ring reset of one
 instance cuts the ring for every instance behind it. The core is not affected. Its queues
-release, its pulses play and its windows integrate as before. The access that was open from the
-ring is dropped, except a posted store write that was already answered, which is still written.
-"PSEQ interface", section Clocks and resets, gives every case.
+release, its pulses play and its windows integrate as before. An access that the core has not
+finished is dropped, except a posted store write that was already answered, which is still
+written. An access that the core has finished stays done even when its response is lost, so a
+request without a response may have been executed. Before you repeat a request that is not
+idempotent, such as a push, read the register, or ``CH_STATUS`` (queue count) for a push, to find
+out whether it was done. "PSEQ interface", section Clocks and resets, gives every case.
 
 Connections between instances
 -----------------------------

@@ -206,7 +206,11 @@ queues release, its pulses play and its windows integrate as before.
 A ring reset aborts the access that is open in the core. A read that waits for its data, a write
 that waits for a store slot, a push that waits for its command table and a frame write that
 waits for the phase-update unit are dropped, and nothing is written for them after the reset. A
-posted store write that was already answered stays in its holding register and is written.
+posted store write that was already answered stays in its holding register and is written. An
+access that the core has already finished stays done, but its response is lost when the node
+enters reset before it has sent it. A request without a response may therefore have been
+executed. Before you repeat one that is not idempotent, such as a push, read the register, or
+``CH_STATUS`` (queue count) for a push, to find out whether it was done.
 
 The node takes a header sampled at the third rising edge of ``ring_clk`` after ``ring_rst_n``
 rises, or later. It waits for ``ring_in_valid`` to be low for one cycle before it takes a header,
@@ -280,8 +284,10 @@ error, only when ``ring_in_valid`` has been low for a cycle and its forwarding b
 Packets that arrive while it sends are held in a 16-flit buffer and forwarded after the
 response, in order. Buffered forwarding adds latency but does not reorder or drop flits.
 
-The node keeps one access open at a time. A request that arrives while an access of this
-instance is still open, or while the core is in reset, is refused at its header. Its error
+The node keeps one access open at a time. An access is open from its header until the last
+flit of its response is loaded onto ``ring_out_data``. A header on ``ring_in_data`` in the cycle
+before that flit appears there, or later, is taken. A request that arrives while an access of
+this instance is still open, or while the core is in reset, is refused at its header. Its error
 response takes the place of the request in the forwarded stream and does not wait for an idle
 ring. Responses can therefore reach the controller in a different order from their requests.
 
@@ -607,12 +613,12 @@ in the mask takes its ``ddc_sample`` slice and weight word (base + i) mod 256. A
 whose own strobe is low in a sample cycle still takes its sample and sets its missed-strobe bit.
 Lanes outside the mask keep their sum, result and flags.
 
-A feedline accepts an acquire when no window is open on it, or in the cycle after the one in
-which the last sample of the open window is present, or later. A channel whose acquire is due
-while the feedline is busy waits, and the acquire is accepted in the first cycle in which it can
-be. Acquires that are due together for one feedline are accepted in channel order, lowest
-first, one window at a time. An acquire that waits for nothing is accepted in the cycle in which
-it is due.
+A feedline accepts an acquire when no window is open on it, or in the cycle after the one in which
+the last sample of the open window is present, or later. A channel whose acquire is due while the
+feedline is busy waits. When it meets the release rule otherwise, the acquire is accepted in the
+first cycle in which the feedline can take it. Acquires that are due together for one feedline are
+accepted in channel order, lowest first, one window at a time. An acquire that waits for nothing is
+accepted in the cycle in which it is due.
 
 With the next acquire waiting, windows follow back to back. The first sample of the next window
 is the next strobe after the last sample of the current one, and a lane integrates one sample
@@ -728,12 +734,12 @@ Queues
 ------
 
 Channel *c* has a queue of 64 words in words 64(c mod 4) to 64(c mod 4) + 63 of a command table,
-table 0 for channels 0 to 3 and table 1 for channels 4 to 7, used as a circular buffer. A write
-to ``CH_PUSH`` c appends one word. A push to a full queue is refused with an error response,
-leaves the queue as it was, and sets the overflow bit. A word leaves the queue when it is
-released or discarded. A running queue can therefore take more than 64 pushes over its life.
-The queue count is the number of words pushed and not yet released or discarded, the words ahead of
-release included.
+table 0 for channels 0 to 3 and table 1 for channels 4 to 7, used as a circular buffer. After a
+core reset each queue starts at word 64(c mod 4). A write to ``CH_PUSH`` c appends one word. A push
+to a full queue is refused with an error response, leaves the queue as it was, and sets the
+overflow bit. A word leaves the queue when it is released or discarded. A running queue can
+therefore take more than 64 pushes over its life. The queue count is the number of words pushed and
+not yet released or discarded, the words ahead of release included.
 
 Release rule
 ~~~~~~~~~~~~
@@ -759,21 +765,41 @@ waits for any of the following:
 - a frame update that would be queued while two earlier updates of its channel wait in the
   phase-update unit (see Frame updates)
 - an acquire for a busy feedline
-- a pair whose second word has not been pushed yet
+- an opcode 2 word until the word behind it is in the head
 - a command that is not yet in the channel's head
 
 The head holds the next two words of the queue. A word enters it when the word two ahead of it
 has left, through the command table's fetch, which serves the table's four channels and the ring
 in turn. A command released in cycle R therefore lets the word two behind it be released in
 R + 3 at the earliest, and later when the fetch serves others first. This wait applies to all
-kinds of command, including frame updates and acquires.
+kinds of command, including frame updates and acquires. A pulse or pair word in the head is then
+prepared by its pulse-issue unit (see Phase), which serves its four channels in turn, the front
+candidate of a channel first, and takes four cycles. A pulse or pair two words behind a command
+released in cycle R is therefore released in R + 7 at the earliest.
 
 A command reaches release on time when it was pushed at least 64 cycles before its time, the command
-two words ahead of it in its queue was released at least 32 cycles before its time (for a pair, the
-command two words ahead of its second word, which is the command right ahead of the pair), and no
-ring write to its frame, no update of its frame and no accepted sync came in the 32 cycles before
-its time. A command outside this rule is released no earlier than the list above gives, and may be
-later. It keeps its order in the queue and sets the late bit.
+two words ahead of it in its queue was released at least 32 cycles before its time, and no ring
+write to its frame, no update of its frame and no accepted sync came in the 32 cycles before its
+time. For an opcode 2 word the same holds for the word behind it, whose command two words ahead is
+the command right ahead of the opcode 2 word. A command that meets this rule except that it waits
+for the previous pulse, its fresh flag or a busy feedline is released in the first cycle in which
+that wait is over, unless a ring write to its frame or an accepted sync came in the 11 cycles
+before.
+
+A command outside this rule keeps its order in the queue, sets the late bit, and is released no
+earlier than the list above gives. It is released at most 22 cycles after the latest of its push,
+the release of the command ahead of it, the last ring write to its frame, the last accepted sync
+and the end of its other waits in the list. The bound has two parts of 11 cycles:
+
+- A word enters the head at most 11 cycles after the later of its push and the release of the
+  command two words ahead. Its fetch request starts in the next cycle. The fetch serves every
+  other requester at most once between two grants of a channel, so the request is granted within
+  8 cycles, the fetch of the word ahead of it included, and the word is in the head two cycles
+  after its grant.
+- A candidate is prepared at most 11 cycles after the later of the cycle in which its word enters
+  the head and the cycle after the last ring write to its frame or sync. The pulse-issue unit can
+  serve the other three channels, the channel's front candidate and the other three channels again
+  before it, and then takes four cycles.
 
 Pairs
 ~~~~~
@@ -785,9 +811,10 @@ discarded. Both
 candidates are prepared before the pair is due, so the choice adds no delay.
 
 When an opcode 2 word is followed by a word of another kind, it is released as a pair with no
-second word. It plays the first word when the result is 0, and plays nothing and sets the bad
-command bit when the result is 1. An opcode 3 word that does not follow an opcode 2 word is
-discarded as soon as it reaches the head of its queue, and sets the bad command bit.
+second word, once that word is in the head. It plays the first word when the result is 0, and plays
+nothing and sets the bad command bit when the result is 1. An opcode 3 word that does not follow an
+opcode 2 word is discarded as soon as it reaches the head of its queue, and sets the bad command
+bit.
 
 Frame file
 ----------
@@ -886,8 +913,11 @@ are 0. Because the store is read ahead, a word shows the contents that it had wh
 up to four cycles before it appears.
 
 A channel plays from its release cycle R through cycle R + 4 + 2L. A pulse that is due while its
-channel plays one released in cycle R with length L waits until cycle R + 2L. It then starts in
-the cycle after the last output cycle of the previous pulse, without a gap. ``CH_STATUS`` bit 11
+channel plays one released in cycle R with length L waits until cycle R + 2L. When it meets the
+release rule otherwise (see Release rule), it is released in that cycle and starts in the cycle
+after the last output cycle of the previous pulse, without a gap. Pulses of one word due back to
+back do not meet it and leave gaps, because each is released 7 cycles after the pulse two ahead of
+it at the earliest. They play two pulses in every 7 cycles at best. ``CH_STATUS`` bit 11
 reads 1 from cycle R + 1 through R + 4 + 2L.
 
 Feedback latency
@@ -929,11 +959,12 @@ output.
    * - 12
      - East output registers take samples 0 and 1, phase, amplitude and valid
 
-For the selected pulse to leave in cycle *c* + 12, the pair must be due in cycle *c* + 7, that
-is, its time is T(*c*) + 7. A pair that is due earlier while the lane's fresh flag is clear waits
-for cycle *c* + 7 and sets the late bit. It still leaves in cycle *c* + 12. A result from
-another instance takes the same 12 cycles, because the result register of the sender drives
-``nbr_result_out`` and the router register of the receiver takes ``nbr_result_in``.
+For the selected pulse to leave in cycle *c* + 12, the pair must be due in cycle *c* + 7, that is,
+its time is T(*c*) + 7. A pair that is due earlier while the lane's fresh flag is clear waits for
+cycle *c* + 7 and sets the late bit. When it meets the release rule otherwise, it still leaves in
+cycle *c* + 12. A result from another instance takes the same 12 cycles, because the result
+register of the sender drives ``nbr_result_out`` and the router register of the receiver takes
+``nbr_result_in``.
 
 Note that the fresh flag refers to the latest accepted acquire. When the next window of a lane
 is accepted before the release of the pair, the pair waits for the result of that window. To

@@ -396,3 +396,14 @@ and the global router's overflow from run 6 on. Hold is the worst hold slack of 
      - 61,573 logic cells in sign-off's count
      - 11,242.9 cells in sign-off's count
      - Runs E1 and E2
+   * - P1
+     - 6759698, 4 lanes (release 1.1's RTL; release 1.2 differs only in the lane compare)
+     - RTL simulation probe of release timing (``runs/19_release_probe/run.sh``), six storm runs and six of the bench's runs; no flow stage. Every probe check passed; the bench's own verdict failed in the six storm runs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release timing of late commands and of ring accesses

@@ -77,6 +77,11 @@ Open:
   only (E6).
 - The Liberty views carry no OCV derate; NUM_LANES is 4; `play_count` and `output_left` are
   ungated counters with a written reason.
+- The bench's model does not follow storms of late commands on all eight channels, nor one-word
+  pulses due back to back: in the probe of `runs/19_release_timing.rst` it failed six storm runs
+  (release windows opened one to three cycles after the design's release, and phases of some late
+  pulses), while the probe's own checks found the releases, frame offsets and phases as the
+  interface specifies. The bench's runs contain no such traffic.
 - No single `make signoff` from a clean checkout has built both releases yet: run E2 built the ECO
   from release 1.1's stages as run 24 left them (`runs/18_eco1.rst`).
 

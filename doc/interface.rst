@@ -789,7 +789,8 @@ before.
 A command outside this rule keeps its order in the queue, sets the late bit, and is released no
 earlier than the list above gives. It is released at most 22 cycles after the latest of its push,
 the release of the command ahead of it, the last ring write to its frame, the last accepted sync
-and the end of its other waits in the list. The bound has two parts of 11 cycles:
+and the end of each wait in the list other than those for the head and for a candidate. The bound
+has two parts of 11 cycles:
 
 - A word enters the head at most 11 cycles after the later of its push and the release of the
   command two words ahead. Its fetch request starts in the next cycle. The fetch serves every

@@ -52,8 +52,26 @@ for run in $runs; do
 done
 wait
 
+# Ring node: a header in the cycle before the last response flit appears is taken, one a cycle
+# earlier is refused
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module ring_node_tb \
+    "$here/ring_node_tb.sv" rtl/ring_node.sv rtl/sync_2ff.sv rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.sv \
+    --Mdir obj_ring -o ring_sim > build_ring.log 2>&1 || { tail -20 build_ring.log; exit 1; }
+./obj_ring/ring_sim > ring_alone.log
+last=$(awk '$1 == "RING" && $5 == 5 {print $3; exit}' ring_alone.log)
+./obj_ring/ring_sim +second=$((last - 1)) > ring_taken.log
+./obj_ring/ring_sim +second=$((last - 2)) > ring_refused.log
+taken=$(awk '$1 == "RING" && $5 == 0 && $6 ~ /06$/ {print $6}' ring_taken.log)
+refused=$(awk '$1 == "RING" && $5 == 0 && $6 ~ /06$/ {print $6}' ring_refused.log)
+echo "== ring node: last response flit in cycle $last; second header in cycle $((last - 1)) answered $taken, in cycle $((last - 2)) answered $refused"
+ring_failed=0
+if [ -z "$last" ] || [ "$taken" != "0806" ] || [ "$refused" != "0a06" ]; then
+    echo "probe: ring node window differs (wanted 0806, a read response, and 0a06, an error response)"
+    ring_failed=1
+fi
+
 # Report
-failed=0
+failed=$ring_failed
 for run in $runs; do
     echo "== $run: $(grep -E '^BENCH' "run_$run.log" | tail -1)"
     grep -E '^PROBE (worst|phase inputs|pending|frame offsets|one-word)' "run_$run.log" || true

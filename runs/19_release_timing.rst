@@ -17,8 +17,9 @@ The probe
 
 ``runs/19_release_probe/run.sh`` copies the RTL and the bench into ``build/release_probe``, adds a
 monitor (``monitor.svh``) and one more bench run, ``storm`` (``probe_tests.svh``), builds with
-Verilator and runs the storm under six names (six seeds) and six of the bench's own runs, in about 45 s at three runs at a time. The
-monitor numbers each channel's words in push order and checks, in every run:
+Verilator and runs the storm under six names (six seeds) and six of the bench's own runs, in about
+45 s at three runs at a time. The monitor numbers each channel's words in push order and checks, in
+every run:
 
 - the cycle in which a word enters the head against the later of its push and the release of the
   command two words ahead (bound 11)

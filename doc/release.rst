@@ -26,9 +26,9 @@ drop 2.44% on VDD and 1.79% on VSS. The view check passed on the ECO's views (1,
 the Liberty within 4.4 ps of the flat timing at SS and at FF).
 
 What stays open for release 1.2 is listed in "PSEQ ECO 1", section What is not done, and in the
-README. A single ``make signoff`` from a clean checkout that builds both releases was not run:
-run E2 took release 1.1's stages from run 24's build folder, and runs 24 and 25 had built those
-from a clean checkout.
+README. Run 27, one ``make signoff`` from a clean checkout of f777844 in a new build folder,
+built both releases in 4 h 27 min and gave the same databases as runs 24 and E2, byte for byte,
+with SIGNOFF PASS for both and every own script passing (``runs/18_eco1.rst``).
 
 Release 1.1
 -----------

@@ -126,6 +126,35 @@ results), then both sign-offs and the own scripts on both final databases.
    PASS  goals        8 of 8 items passed
    make signoff: every step passed
 
+Run 27: both releases from a clean checkout
+-------------------------------------------
+
+Run 27 is one ``make signoff`` (``NUM_CORES`` 8, ``ROUTE_CORES`` 12, no ``--record``) in a new
+clone of commit f777844 and a new, empty build folder, under ``env -i`` with an empty HOME, from
+16:21 to 20:48 (4 h 27 min). It built every stage of both releases, then both sign-offs and the
+own scripts on both final databases.
+
+- Release 1.1 reached its views in 2 h 14 min, the ECO stages took 1 h 08 min and the two
+  sign-offs with the own scripts 1 h 05 min. The ECO's route stopped on DRT-1231 in its first
+  attempt at the same pin as in runs E1 and E2, and converged in the second.
+- Every database is the same as before, byte for byte: release 1.1's final database as run 24's
+  (MD5 79fa83069245dd3da5531143ea5c37cc), and ECO 1's repaired and final databases as run E2's
+  (49d6c096c1ea4827fdda83c3f40a1d3f and f5a5b28532b3acab743b2bdd77726b8f).
+- Release 1.1: SIGNOFF PASS, 28 passed. ECO 1: SIGNOFF PASS, 29 passed. Both record checks passed,
+  comparing the figures with run 24's and run E2's rows. The lock check was not applicable in that
+  clone, since the locked limits are not in its parent folder; run at the same time in the
+  working copy (``signoff run signoff/pseq.toml --only lock``), it passed.
+- Every own script passed on both final databases, and ``make signoff`` ended with ``make
+  signoff: every step passed``.
+
+.. code-block:: text
+
+   SIGNOFF PASS pseq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pseq-eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   make signoff: every step passed
+   real    266m47.821s
+
 The close view below (``doc/eco1_lanes.png``) shows the cells of the four lanes' area, 26 to 60 um
 by 76 to 142 um, without wires: release 1.1 on the left, ECO 1 on the right with its 604 new cells
 outlined. ``eco/picture.tcl`` saved each half with OpenROAD's ``save_image`` from the final

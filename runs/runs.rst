@@ -407,3 +407,14 @@ and the global router's overflow from run 6 on. Hold is the worst hold slack of 
      -
      -
      - Release timing of late commands and of ring accesses
+   * - 27
+     - 6759698, 4 lanes, and ECO 1's patches; clean clone of f777844
+     - one ``make signoff`` in an empty build folder: every stage of both releases to their views, both sign-offs and the own scripts, 4 h 27 min; every database the same as runs 24 and E2, byte for byte; SIGNOFF PASS for release 1.1 (28 passed, lock not applicable outside the working copy) and for ECO 1 (29 passed)
+     - +7.3 at SS in sign-off (both builds)
+     - 0 in sign-off
+     - +8.1 (release 1.1) and +3.7 (ECO 1) at FF in sign-off
+     - 0
+     - as runs 24 and E2: release 1.1's route 0 after nine passes; each ECO route DRT-1231 in the first attempt, 0 in the second
+     - 61,457 and 61,573 logic cells in sign-off's count
+     - 11,235.4 and 11,242.9 cells in sign-off's count
+     - Runs E1 and E2

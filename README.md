@@ -19,8 +19,8 @@ the four lanes, which do not show at this scale (`doc/eco1_lanes.png` is a close
 
 | build | what it is | state |
 | --- | --- | --- |
-| release 1.1 (frozen) | the signed-off design: RTL, bench, model and flow as committed | SIGNOFF PASS, run 24 (commit 0f7f940), repeated byte for byte by run 25 (ef8c2d1) |
-| release 1.2, ECO 1 | release 1.1 with a lane's result at or above its threshold, as a functional ECO on its routed database (`doc/eco1.rst`) | SIGNOFF PASS, run E2 (commit 66c8248) |
+| release 1.1 (frozen) | the signed-off design: RTL, bench, model and flow as committed | SIGNOFF PASS, run 24 (commit 0f7f940), repeated byte for byte by runs 25 (ef8c2d1) and 27 |
+| release 1.2, ECO 1 | release 1.1 with a lane's result at or above its threshold, as a functional ECO on its routed database (`doc/eco1.rst`) | SIGNOFF PASS, run E2 (commit 66c8248), repeated byte for byte by run 27 (f777844) |
 
 Release 1.2 is commit d63a214, release 1.1 commit 514ca97; `doc/release.rst` names each release's run and views. CI (`.ci/run` under `env -i` with an empty HOME, from a clean clone) passed 8 of 8 steps in 10 min 44 s at 8999aba; the commit after it changes this line only.
 
@@ -58,6 +58,9 @@ the SRAMs' typical-only views are estimates.
 Closed: the specification, RTL, bench and model of release 1.1; its flow to GDS and views; its
 sign-off (run 24), which run 25 repeated byte for byte; ECO 1's patches, its stages
 from the patched copy to the views, and its sign-off (run E2) with every own script passing.
+Run 27, one `make signoff` from a clean checkout of f777844 in an empty build folder, built both
+releases in 4 h 27 min, gave the same databases as runs 24 and E2 byte for byte, and passed
+sign-off and every own script on both (`runs/18_eco1.rst`).
 
 Open:
 
@@ -82,8 +85,6 @@ Open:
   (release windows opened one to three cycles after the design's release, and phases of some late
   pulses), while the probe's own checks found the releases, frame offsets and phases as the
   interface specifies. The bench's runs contain no such traffic.
-- No single `make signoff` from a clean checkout has built both releases yet: run E2 built the ECO
-  from release 1.1's stages as run 24 left them (`runs/18_eco1.rst`).
 
 ## Running it
 

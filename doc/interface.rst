@@ -783,24 +783,24 @@ write to its frame, no update of its frame and no accepted sync came in the 32 c
 time. For an opcode 2 word the same holds for the word behind it, whose command two words ahead is
 the command right ahead of the opcode 2 word. A command that meets this rule except that it waits
 for the previous pulse, its fresh flag or a busy feedline is released in the first cycle in which
-that wait is over, unless a ring write to its frame or an accepted sync came in the 11 cycles
-before.
+that wait is over, unless a ring write to its frame came in the 11 cycles before or an accepted
+sync in the 12 cycles before.
 
-A command outside this rule keeps its order in the queue, sets the late bit, and is released no
-earlier than the list above gives. It is released at most 22 cycles after the latest of its push,
-the release of the command ahead of it, the last ring write to its frame, the last accepted sync
-and the end of each wait in the list other than those for the head and for a candidate. The bound
-has two parts of 11 cycles:
+A command outside this rule keeps its order in the queue and is released no earlier than the list
+above gives. It is released at most 22 cycles after the latest of the first cycle in which it is
+due, its push, the release of the command ahead of it, the last ring write to its frame, the last
+accepted sync and the end of each wait in the list other than those for the head and for a
+candidate. The bound has two parts of 11 cycles:
 
 - A word enters the head at most 11 cycles after the later of its push and the release of the
   command two words ahead. Its fetch request starts in the next cycle. The fetch serves every
   other requester at most once between two grants of a channel, so the request is granted within
   8 cycles, the fetch of the word ahead of it included, and the word is in the head two cycles
   after its grant.
-- A candidate is prepared at most 11 cycles after the later of the cycle in which its word enters
-  the head and the cycle after the last ring write to its frame or sync. The pulse-issue unit can
-  serve the other three channels, the channel's front candidate and the other three channels again
-  before it, and then takes four cycles.
+- A candidate is prepared at most 11 cycles after the latest of the cycle in which its word
+  enters the head, the cycle after the last ring write to its frame and the second cycle after the
+  last accepted sync. The pulse-issue unit can serve the other three channels, the channel's front
+  candidate and the other three channels again before it, and then takes four cycles.
 
 Pairs
 ~~~~~

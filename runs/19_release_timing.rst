@@ -108,3 +108,20 @@ so these misses are the model's. The bench is unchanged, and its runs do not inc
 
 The bounds of 11 and 22 cycles are derived worst cases. The probe reached 10, 10 and 12; it does
 not show that they are reached. The ring reset statement was read from the RTL and not simulated.
+
+How the monitor counted, against the later wording
+--------------------------------------------------
+
+Three sentences of the release rule were later corrected without a new run (the commit that
+changes them says why). Read against them, the monitor above counted as follows, from
+``monitor.svh``:
+
+- It takes a sync from ``sync_accepted``, the timer's register, which is high in cycle *s* + 1 for
+  a sync presented and accepted in cycle *s*. Its preparation bound therefore ran from cycle
+  *s* + 2, the count that the corrected sentence gives; it did not test the earlier sentence,
+  which counted from *s* + 1. No run reached 11 cycles there (worst 10), so none prepared the
+  eight candidates of one pulse-issue unit again after a sync, the case that the correction
+  covers.
+- Its ready check measures the cycle in which a released word was ready, not its release, so the
+  bound of 22 cycles was not checked against the first cycle in which a command is due.
+- It does not read the late bit.

@@ -22,7 +22,7 @@ the four lanes, which do not show at this scale (`doc/eco1_lanes.png` is a close
 | release 1.1 (frozen) | the signed-off design: RTL, bench, model and flow as committed | SIGNOFF PASS, run 24 (commit 0f7f940), repeated byte for byte by runs 25 (ef8c2d1) and 27 |
 | release 1.2, ECO 1 | release 1.1 with a lane's result at or above its threshold, as a functional ECO on its routed database (`doc/eco1.rst`) | SIGNOFF PASS, run E2 (commit 66c8248), repeated byte for byte by run 27 (f777844) |
 
-Release 1.2 is commit d63a214, release 1.1 commit 514ca97; `doc/release.rst` names each release's run and views. CI (`.ci/run` under `env -i` with an empty HOME, from a clean clone) passed 8 of 8 steps in 10 min 50 s at d3cef9f; the commit after it changes this line only.
+Release 1.2 is commit d63a214, release 1.1 commit 514ca97; `doc/release.rst` names each release's run and views. CI (`.ci/run` under `env -i` with an empty HOME, from a clean clone) passed 8 of 8 steps in 9 min 2 s at c5e7ef7; the commit after it changes this line only.
 
 ## Targets and results
 
